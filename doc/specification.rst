@@ -274,17 +274,17 @@ The tiles block M1 to M6 and M7 runs north to south, so every east-west top
 signal runs in the spine on M2, M4 or M6. The widest cut is the one between
 column 3 and the merge, where all eight voxel buses arrive.
 
-=========================================  =========  ======
-wires across the merge cut                 direction  wires
-=========================================  =========  ======
-eight voxel buses (61 data, valid, last)   east       504
-their ready signals                        west       8
-batch counts (64 data, valid)              east       65
-batch snapshot to the crossing (150, done) west       151
-spine reset, ready, count credit           both       3
-scan chains and their enable, about        both       20
-total                                                 751
-=========================================  =========  ======
+==============================================  =========  =====
+wires across the merge cut                      direction  wires
+==============================================  =========  =====
+eight voxel buses (61 data, valid, last)        east       504
+their ready signals                             west       8
+batch counts (64 data, valid)                   east       65
+batch snapshot to the crossing (150, done)      west       151
+spine reset, ready, count credit                both       3
+scan chains and their enable, about             both       20
+total                                                      751
+==============================================  =========  =====
 
 The horizontal tracks per um of spine height are 25.9 on M2 (seven tracks a
 0.27 um row), 20.8 on M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch).

@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup slack at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, since no level has a clock tree
-yet. Memory timing rests on the typical-only SRAM view with a 10% derate, so
-every slack here is an estimate.
+corner (SS, 0.63 V, 100 C), with ideal clocks up to placement and propagated
+clocks after the clock tree. Memory timing rests on the typical-only SRAM
+view with a 10% derate, and the top reads the placed tile's views, so every
+slack here is an estimate. Overflow is the global router's final figure.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,53 @@ every slack here is an estimate.
      - not routed
      - 4,574
      - :doc:`top_trial`
+   * - top-route-1
+     - vds_top
+     - detailed placement, spine 34.0 um, APB and merge fenced
+     - -308.4
+     - -641
+     - 
+     - 0 (first pass 11 on M4, 86 on M6)
+     - not routed
+     - 4,668
+     - :doc:`top_route`
+   * - top-route-2
+     - vds_top
+     - detailed placement, crossing's snapshot side in the merge fence (reverted)
+     - -894.0
+     - -4,389
+     - 
+     - not routed
+     - not routed
+     - 
+     - :doc:`top_route`
+   * - top-route-3
+     - vds_top
+     - detailed placement, scan ports at both ends
+     - -18.6
+     - -18.6
+     - 
+     - not routed
+     - not routed
+     - 4,662
+     - :doc:`top_route`
+   * - top-route-4
+     - vds_top
+     - clock tree and repair
+     - +0.1
+     - 0
+     - +13.8
+     - not routed
+     - not routed
+     - 5,804
+     - :doc:`top_route`
+   * - top-route-5
+     - vds_top
+     - global route and repair
+     - -2.3
+     - -2.3
+     - +14.5
+     - 0
+     - not routed
+     - 5,865
+     - :doc:`top_route`

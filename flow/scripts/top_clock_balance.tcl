@@ -151,9 +151,8 @@ utl::report [format "tile insertion %.1f ps, %d delay buffers" [expr {$::inserti
 
 global_connect
 
-# The tree is held where it was balanced. Left free, its cells were pushed
-# aside by the hold buffers in the west end, which made that end's branches
-# up to 90 ps late.
+# The tree is held where it was balanced, so that the legalizations that
+# follow hold repair cannot move its cells.
 set held 0
 foreach inst [$block getInsts] {
   if {[regexp {^(clock_trunk_|clock_pad_|clkbuf_|clkload)} [$inst getName]] ||

@@ -42,7 +42,7 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The spine carries 743 wires at its east end and is sized so that they take
+# The spine carries 751 wires at its east end and is sized so that they take
 # half of the horizontal tracks that the router leaves on M2, M4 and M6
 # (128 rows). Channels are narrower than the two halos, so they hold no rows.
 export VDS_ASPECT       = 1.5
@@ -92,6 +92,11 @@ export VDS_CLOCK_BALANCE_TOLERANCE = 5
 export VDS_HOLD_BUFFER_PERCENT = 50
 
 # routing and the final report
+# The tile's layout joins the GDS when its views come with one. The placed
+# tile has none, and its cell then stays empty in the top's GDS.
+VDS_TILE_GDS = $(wildcard $(VDS_TILE_VIEWS)/6_final.gds)
+export ADDITIONAL_GDS = $(VDS_TILE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(VDS_TILE_GDS),,vds_tile)
 export PRE_GLOBAL_ROUTE_TCL = $(VDS_ROOT)/flow/scripts/top_fences.tcl
 export PRE_FINAL_REPORT_TCL = $(VDS_ROOT)/flow/scripts/top_layer_rc.tcl
 

@@ -1,0 +1,101 @@
+Top floorplan, clock tree and routing
+=====================================
+
+The top of top-trial-2 placed with 56 ps of setup slack, but its layout did
+not follow the data flow. Its spine was 23.6 um high, the merge stood in the
+spine over column 2 instead of at the east end, the quantizer filled the
+west part of the spine and the APB logic was spread over the first channels.
+The runs below rebuilt the floorplan, added the clock tree and routed the top
+with the placed tile's views, so that every slack here is an estimate.
+
+Cause
+-----
+
+The placer's routability report flagged most of the core::
+
+    [INFO GPL-0041] Total routing overflow: 1074.2994
+    [INFO GPL-0042] Number of overflowed tiles: 301783 (55.30%)
+
+That figure counts the area over the tiles, where M1 to M6 are blocked. The
+new floorplan reads 74.5% there, with far less congestion in the spine, so it
+says nothing about the spine and the global router was used as the judge.
+Its first pass on the placed top of top-trial-2, with no rip-up iterations,
+overflowed 500 M6 gcells in the spine over column 2 and 17 on M4. A full
+global route cleared them only after 19 extra iterations.
+
+Counting the nets that span each vertical cut showed why. The merge had been
+pulled to the middle of the spine by its eight voxel buses, whose stage
+chains shorten as the merge moves west, so its 128-bit output ran 200 um to
+the east edge beside the buses. The quantizer added 357 local nets at the
+west cut, and the APB registers, spread between x = 15 and 188 um, crossed
+the first columns. The east cut of the spine, between column 3 and the merge,
+must carry 751 wires (specification, Floorplan), which left a 23.6 um spine
+at about 70% of its horizontal tracks before the stages' own wiring.
+
+Fix
+---
+
+The spine was sized from that cut to 34.0 um, and the channels shrank to
+3.9 um, under the halos. The quantizer and the crossing stand in a 38.3 um
+west end, the APB registers in a fence at its north edge, and the merge in a
+fence in the 24.0 um east end. Global placement diverges with fences while
+the keep-outs are hard blockages (GPL-0304), so they are lifted for it and
+set again after it. Stream ports are centred on the spine. Scan ports follow
+their chains' ends, because chains ending in the merge missed their 500 ps
+output budget by up to 308 ps when their ports stood at the south-west
+corner.
+
+The tree builder makes separate trees below the leaf roots and below every
+clock gate, and does not balance them, which left gated registers up to
+310 ps later than ungated ones. After the tree is built, 73 branches are
+brought to the latest by delay buffers. The first balance measured the
+delay buffers before they were legalized, and with clock wires estimated on
+M6, while the report used the platform's 51 ohm/um. The west end, whose
+trunk wires are the longest, then read 90 ps late. The balance now legalizes
+before each measurement, and every session estimates clock wires on M4. The
+tree's cells are held in place for hold repair. Cells added inside a fence
+join its group before every legalization, after merge clock buffers could
+not be placed (DPL-0036).
+
+Results
+-------
+
+==============================  ==================  ===================
+figure                          top-trial-2         top-route
+==============================  ==================  ===================
+core                            514.8 x 343.2 um    530.6 x 353.7 um
+spine                           23.6 um             34.0 um
+channels                        9.9 um              3.9 um
+merge, median x                 321 um (column 2)   518 um (east end)
+nets across x = 509 um          116                 813
+first-pass overflow M4 / M6     17 / 500            11 / 86
+extra global-route iterations   19                  3
+final global-route overflow     0                   0
+==============================  ==================  ===================
+
+The first-pass figures are from global routing of the placed top without the
+tree (run top-route-1 for the new floorplan, before the scan ports moved);
+the final overflow of top-route is from the global-route stage after the
+tree and repair.
+
+Report lines after the tree (placement parasitics, slow corner)::
+
+    worst slack max 0.1
+    worst slack min 13.8
+    all registers     5094  min  718.2  mean  729.7  max  765.4 ps
+    stream_in registers: at most 10.9 ps from the mean
+    stream_out registers: at most 10.5 ps from the mean
+
+The tile clock pins arrive at 724 to 735 ps, with the tile's insertion delay
+taken as 0. The tree holds 503 delay buffers, and hold repair added 9,451
+buffers, most of them on scan inputs, where a chain steps between branches.
+
+Not checked
+-----------
+
+The tile has no clock tree or routing yet, so its views time its registers
+on an ideal clock, its clock pin load is that of an unbuffered net and the
+top's GDS holds an empty tile cell. Flat timing, sign-off timing with
+extracted parasitics, drop analysis, DRC and LVS of the top were not run.
+The stages were run as the ORFS steps that the make targets call, one at a
+time; the targets themselves were checked only by a dry run.
