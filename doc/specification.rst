@@ -250,8 +250,8 @@ part                   size (um)          holds
 core                   530.6 x 353.7      width to height 1.50
 west end               38.3 wide          quantizer, steer, crossing, APB fence
 spine                  34.0 high          point and voxel stages, clock trunk
-channels               3.9 wide           nothing (both halos)
-east end               24.0 wide          merge fence, output port buffers
+channels               3.8 wide           nothing (both halos)
+east end               24.3 wide          merge fence, output port buffers
 APB fence              36.3 x 23.2        APB registers, apb_clk side of the
                                           crossing, ``presetn`` synchronizer
 merge fence            19.2 x 115.6       the merge, centred on the spine
@@ -355,8 +355,8 @@ the west tap, and those of the east stream interface at the east tap.
 
 The branches are balanced after the tree is built. A branch is a leaf root's
 ungated registers, a gate's registers, or a column's tile pins. Each is
-brought to the latest branch's mean arrival at the slow corner by delay
-buffers in front of it, within 5 ps to 20 ps. The tile pins are balanced to
+brought to the latest branch's mean arrival at the slow corner, with
+placement parasitics, by delay buffers in front of it. The tile pins are balanced to
 that arrival less the tile's insertion delay, so that the tile's registers
 and the top's see the same edge. The placed tile's views time its registers
 on an ideal clock, so its insertion delay is 0 for now. A routed tile's

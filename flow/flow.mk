@@ -73,7 +73,7 @@ VDS_TOP_CTS_IN = $(VDS_TOP)/stamps/place.sha256 \
   $(addprefix $(VDS_SCRIPTS)/,top_clock.tcl top_clock_balance.tcl top_fences.tcl top_report.tcl)
 VDS_TOP_GRT_IN = $(VDS_TOP)/stamps/cts.sha256
 VDS_TOP_ROUTE_IN = $(VDS_TOP)/stamps/grt.sha256
-VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl
+VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl $(VDS_SCRIPTS)/top_report.tcl
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract top-synth top-place top-cts top-grt top-route \
   top-final floorplan-check early early-tile early-top vds-flow-force
@@ -183,6 +183,7 @@ $(VDS_TOP)/stamps/route.done: $(VDS_TOP)/stamps/route.sha256 | $(VDS_TOP)/stamps
 $(VDS_TOP)/stamps/final.done: $(VDS_TOP)/stamps/final.sha256 | $(VDS_TOP)/stamps/route.done
 	$(vds_top_orfs) do-finish
 	$(vds_top_orfs) do-gds
+	$(call vds_top_report,top_report.tcl,final,6_final,6_final,extracted)
 	$(call vds_top_image,6_final,route)
 	touch $@
 

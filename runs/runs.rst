@@ -110,3 +110,13 @@ slack here is an estimate. Overflow is the global router's final figure.
      - not routed
      - 5,865
      - :doc:`top_route`
+   * - top-route-6
+     - vds_top
+     - detailed route, fill, GDS (tile cell empty)
+     - -58.2
+     - -74
+     - -24.4
+     - 0
+     - 0
+     - 5,865
+     - :doc:`top_route`

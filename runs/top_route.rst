@@ -36,9 +36,9 @@ Fix
 ---
 
 The spine was sized from that cut to 34.0 um, and the channels shrank to
-3.9 um, under the halos. The quantizer and the crossing stand in a 38.3 um
+3.8 um, under the halos. The quantizer and the crossing stand in a 38.3 um
 west end, the APB registers in a fence at its north edge, and the merge in a
-fence in the 24.0 um east end. Global placement diverges with fences while
+fence in the 24.3 um east end. Global placement diverges with fences while
 the keep-outs are hard blockages (GPL-0304), so they are lifted for it and
 set again after it. Stream ports are centred on the spine. Scan ports follow
 their chains' ends, because chains ending in the merge missed their 500 ps
@@ -65,7 +65,7 @@ figure                          top-trial-2         top-route
 ==============================  ==================  ===================
 core                            514.8 x 343.2 um    530.6 x 353.7 um
 spine                           23.6 um             34.0 um
-channels                        9.9 um              3.9 um
+channels                        9.9 um              3.8 um
 merge, median x                 321 um (column 2)   518 um (east end)
 nets across x = 509 um          116                 813
 first-pass overflow M4 / M6     17 / 500            11 / 86
@@ -90,8 +90,35 @@ The tile clock pins arrive at 724 to 735 ps, with the tile's insertion delay
 taken as 0. The tree holds 503 delay buffers, and hold repair added 9,451
 buffers, most of them on scan inputs, where a chain steps between branches.
 
+Detailed routing took 2 h 28 min on four threads and ended with no router
+violation after six iterations (15,057 after the first). With the extracted
+parasitics of the final report the top misses setup by 58.2 ps on the
+crossing's snapshot flags, whose path from the merge's counters runs the
+length of the spine, and hold by 24.4 ps on the quantizer's head register at
+the fast corner::
+
+    worst slack max -58.2
+    tns max -74.0
+    worst slack min -24.4
+    tns min -467.8
+    all registers     5094  min  453.8  mean  510.3  max  583.8 ps
+    stream_in registers: at most 37.3 ps from the mean
+    stream_out registers: at most 4.9 ps from the mean
+
+Routed clock wires are faster than the M4 estimate that the balance used, and
+most so on the long trunk wires of the west end, whose branches now arrive
+40 to 50 ps before the others. That skew is the cause of both misses and of
+the west stream registers lying 37 ps from the mean. Balancing again on the
+routed tree is the next step.
+
+.. image:: vds_top_route.png
+
 Not checked
 -----------
+
+The final report's own drop analysis, fed over all M9 straps, read 28.6 mV
+on VDD and 29.8 mV on VSS (4.5% of 0.63 V) with the placed tile's power. It
+is not sign-off's analysis and has not been traced to its worst node.
 
 The tile has no clock tree or routing yet, so its views time its registers
 on an ideal clock, its clock pin load is that of an unbuffered net and the

@@ -3,10 +3,15 @@ set ::clock_tree_built 1
 load_design $::env(VDS_REPORT_DB) $::env(VDS_REPORT_SDC)
 set block [ord::get_db_block]
 
-# placed clock wires are estimated as the tree builder estimated them
+# Placed clock wires are estimated as the tree builder estimated them. A
+# routed layout is read with its extracted parasitics.
 set_wire_rc -clock -layer M4
 set_propagated_clock [all_clocks]
-estimate_parasitics -$::env(VDS_REPORT_PARASITICS)
+if {$::env(VDS_REPORT_PARASITICS) eq "extracted"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -$::env(VDS_REPORT_PARASITICS)
+}
 
 puts "== timing, propagated clocks, parasitics from $::env(VDS_REPORT_PARASITICS)"
 report_worst_slack -max -digits 1
