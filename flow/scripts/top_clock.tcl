@@ -158,11 +158,7 @@ foreach half {west east} taps {{west column0 column1} {column2 column3 east}} {
   }
 }
 
-# At each tap a column feeds a tile buffer between its two tile clock pins.
-# Registers and clock gates get leaf roots of their own, so that the tree
-# builder takes each from there and the gated registers, which lie a gate
-# and a subtree deeper, can be balanced against the others.
-set leaf_nets {}
+# column taps feed a tile buffer between their two tile clock pins
 foreach name $tap_names x $tap_xs {
   set tap [dict get $tap_nets $name]
   if {[string match column* $name]} {
@@ -170,6 +166,10 @@ foreach name $tap_names x $tap_xs {
     foreach pin [dict get $columns $x] { $pin connect $tile_net }
   }
 }
+# Registers and clock gates get leaf roots of their own, so that the tree
+# builder takes each from there and the gated registers, which lie a gate
+# and a subtree deeper, can be balanced against the others.
+set leaf_nets {}
 dict set tap_nets stream_in [dict get $tap_nets west]
 dict set tap_nets stream_out [dict get $tap_nets east]
 set branch_xs [dict create stream_in [lindex $tap_xs 0] stream_out [lindex $tap_xs end]]
@@ -204,6 +204,7 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 
 global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
 # Without -repair_clock_nets, which would add repeaters to the trunk of its
 # own accord.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $tree_nets]
