@@ -344,8 +344,8 @@ part                   size (um)          holds
 core                   530.6 x 353.7      width to height 1.50
 west end               38.3 wide          quantizer, steer, crossing, APB fence
 spine                  34.0 high          point and voxel stages, clock trunk
-channels               3.9 wide           nothing (both halos)
-east end               24.0 wide          merge fence, output port buffers
+channels               3.8 wide           nothing (both halos)
+east end               24.3 wide          merge fence, output port buffers
 APB fence              36.3 x 23.2        APB registers, apb_clk side of the
                                           crossing, ``presetn`` synchronizer
 merge fence            19.2 x 115.6       the merge, centred on the spine
@@ -368,17 +368,17 @@ The tiles block M1 to M6 and M7 runs north to south, so every east-west top
 signal runs in the spine on M2, M4 or M6. The widest cut is the one between
 column 3 and the merge, where all eight voxel buses arrive.
 
-=========================================  =========  ======
-wires across the merge cut                 direction  wires
-=========================================  =========  ======
-eight voxel buses (61 data, valid, last)   east       504
-their ready signals                        west       8
-batch counts (64 data, valid)              east       65
-batch snapshot to the crossing (150, done) west       151
-spine reset, ready, count credit           both       3
-scan chains and their enable, about        both       20
-total                                                 751
-=========================================  =========  ======
+==============================================  =========  =====
+wires across the merge cut                      direction  wires
+==============================================  =========  =====
+eight voxel buses (61 data, valid, last)        east       504
+their ready signals                             west       8
+batch counts (64 data, valid)                   east       65
+batch snapshot to the crossing (150, done)      west       151
+spine reset, ready, count credit                both       3
+scan chains and their enable, about             both       20
+total                                                      751
+==============================================  =========  =====
 
 The horizontal tracks per um of spine height are 25.9 on M2 (seven tracks a
 0.27 um row), 20.8 on M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch).
@@ -452,8 +452,8 @@ the west tap, and those of the east stream interface at the east tap.
 
 The branches are balanced after the tree is built. A branch is a leaf root's
 ungated registers, a gate's registers, or a column's tile pins. Each is
-brought to the latest branch's mean arrival at the slow corner by delay
-buffers in front of it, within 5 ps to 20 ps. The tile pins are balanced to
+brought to the latest branch's mean arrival at the slow corner, with
+placement parasitics, by delay buffers in front of it. The tile pins are balanced to
 that arrival less the tile's insertion delay, so that the tile's registers
 and the top's see the same edge. The placed tile's views time its registers
 on an ideal clock, so its insertion delay is 0 for now. A routed tile's
