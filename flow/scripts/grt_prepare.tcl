@@ -5,6 +5,6 @@
 set_global_routing_layer_adjustment M5 $::env(VDS_UPPER_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(VDS_UPPER_ADJUSTMENT)
 
-# shift paths wait for grt_shift_hold.tcl
+# shift paths wait for grt_repair.tcl
 set ::vds_shift_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==SI"]
 set_false_path -hold -to $::vds_shift_pins

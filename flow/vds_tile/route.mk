@@ -1,5 +1,13 @@
-# The stock repair at global routing sees the full hold margin, so the shift
-# paths are set aside before it and repaired after it, as after the tree.
+# The shift paths are set aside before the repair at global routing and
+# repaired after it to their own margin, as after the tree.
 export PRE_GLOBAL_ROUTE_TCL  = $(VDS_ROOT)/flow/scripts/grt_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(VDS_ROOT)/flow/scripts/grt_shift_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VDS_ROOT)/flow/scripts/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export VDS_UPPER_ADJUSTMENT  = 0.10
+
+# With M5 and M6 at 10%, 19 overflows were left after the stock 30 passes
+# and 5 after 60, all at the west edge of column 1, where the node bank's M4
+# pins meet the traffic that crosses the middle columns. Lowering M4 to 15%
+# as well left 12. The last few do not stop the flow, so that detailed
+# routing can judge them, and the figure is kept in the run record.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
