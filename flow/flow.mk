@@ -51,7 +51,7 @@ VDS_TILE_ABSTRACT_IN = $(VDS_TILE)/stamps/place.sha256 $(VDS_SCRIPTS)/tile_views
 VDS_TILE_CTS_IN = $(VDS_TILE)/stamps/place.sha256 $(VDS_ROOT_DIR)/flow/vds_tile/cts.mk \
   $(addprefix $(VDS_SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl)
 VDS_TILE_GRT_IN = $(VDS_TILE)/stamps/cts.sha256 $(VDS_ROOT_DIR)/flow/vds_tile/route.mk \
-  $(addprefix $(VDS_SCRIPTS)/,grt_prepare.tcl grt_repair.tcl)
+  $(VDS_SCRIPTS)/tile_grt.tcl
 VDS_TILE_ROUTE_IN = $(VDS_TILE)/stamps/grt.sha256
 VDS_TILE_FINAL_IN = $(VDS_TILE)/stamps/route.sha256 $(addprefix $(VDS_SCRIPTS)/,tile_corner.tcl layout_image.tcl)
 VDS_TILE_VIEWS_IN = $(VDS_TILE)/stamps/final.sha256 $(VDS_SCRIPTS)/tile_views.tcl
@@ -141,7 +141,7 @@ $(VDS_TILE)/stamps/cts.done: $(VDS_TILE)/stamps/cts.sha256 | $(VDS_TILE)/stamps/
 	touch $@
 
 $(VDS_TILE)/stamps/grt.done: $(VDS_TILE)/stamps/grt.sha256 | $(VDS_TILE)/stamps/cts.done
-	$(call vds_orfs,vds_tile) do-5_1_grt
+	$(call vds_orfs,vds_tile) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 
 $(VDS_TILE)/stamps/route.done: $(VDS_TILE)/stamps/route.sha256 | $(VDS_TILE)/stamps/grt.done
