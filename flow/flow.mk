@@ -2,6 +2,8 @@ VDS_ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 VDS_FLOW_BUILD := $(VDS_ROOT_DIR)/build/flow
 VDS_THREADS := 4
+# The tile's detailed route runs alone and takes most of its flow time.
+VDS_ROUTE_THREADS := 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command
 # line. DFFHQx4 has no scan twin and would be every flop otherwise.
@@ -29,7 +31,7 @@ vds_rtl = $(addprefix $(VDS_ROOT_DIR)/,$(shell python3 -c 'import json,sys; prin
 # its content differs.
 define vds_sums
 	@mkdir -p $(@D)
-	@cd $(VDS_ROOT_DIR) && { sha256sum $(patsubst $(VDS_ROOT_DIR)/%,%,$(1)); echo 'DONT_USE_CELLS $(VDS_DONT_USE) / $(VDS_SYNTH_DONT_USE)'; } > $@.new
+	@cd $(VDS_ROOT_DIR) && { sha256sum $(patsubst $(VDS_ROOT_DIR)/%,%,$(1)); echo 'DONT_USE_CELLS $(VDS_DONT_USE) / $(VDS_SYNTH_DONT_USE)'; $(if $(2),echo '$(2)';) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -117,7 +119,7 @@ $(VDS_TILE)/stamps/cts.sha256: vds-flow-force $(VDS_TILE)/stamps/place.sha256
 $(VDS_TILE)/stamps/grt.sha256: vds-flow-force $(VDS_TILE)/stamps/cts.sha256
 	$(call vds_sums,$(VDS_TILE_GRT_IN))
 $(VDS_TILE)/stamps/route.sha256: vds-flow-force $(VDS_TILE)/stamps/grt.sha256
-	$(call vds_sums,$(VDS_TILE_ROUTE_IN))
+	$(call vds_sums,$(VDS_TILE_ROUTE_IN),threads $(VDS_ROUTE_THREADS))
 $(VDS_TILE)/stamps/final.sha256: vds-flow-force $(VDS_TILE)/stamps/route.sha256
 	$(call vds_sums,$(VDS_TILE_FINAL_IN))
 $(VDS_TILE)/stamps/views.sha256: vds-flow-force $(VDS_TILE)/stamps/final.sha256
@@ -176,7 +178,7 @@ $(VDS_TILE)/stamps/grt.done: $(VDS_TILE)/stamps/grt.sha256 | $(VDS_TILE)/stamps/
 	touch $@
 
 $(VDS_TILE)/stamps/route.done: $(VDS_TILE)/stamps/route.sha256 | $(VDS_TILE)/stamps/grt.done
-	$(call vds_orfs,vds_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call vds_orfs,vds_tile) NUM_CORES=$(VDS_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The final report extracts each corner in a session of its own and leaves

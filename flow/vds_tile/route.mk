@@ -1,8 +1,8 @@
 # global routing, by tile_grt.tcl
-export VDS_UPPER_ADJUSTMENT  = 0.05
+export VDS_UPPER_ADJUSTMENT  = 0.10
 
 # With M5 and M6 at 10%, 19 overflows were left after the stock 30 passes
 # and 5 after 60, all at the west edge of column 1, where the node bank's M4
 # pins meet the traffic that crosses the middle columns. M4 at 15% as well
-# left 12. At 5% on M5 and M6, 60 passes left 10.
+# left 12, and 5% on M5 and M6 left 10 after 60 passes, so 10% stays.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
