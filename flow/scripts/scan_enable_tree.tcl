@@ -19,7 +19,7 @@ proc buffer_groups {block master port_net loads bin fanout level} {
       set name "scan_enable_${level}_$index"
       incr index
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x_sum 0
       set y_sum 0
       foreach load $chunk {
@@ -58,9 +58,11 @@ foreach bin $::env(VDS_SCAN_ENABLE_BINS) master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_7
 }
 
 # port buffer beside the pin
+# Nets take a suffix, since a Verilog netlist can't give a cell and a wire one
+# name.
 set pin [lindex [[$block findBTerm scan_en] getBPins] 0]
 set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] scan_enable_port]
-set root_net [odb::dbNet_create $block scan_enable_port]
+set root_net [odb::dbNet_create $block scan_enable_port_net]
 foreach driver $drivers {
   set iterm [lindex $driver 2]
   $iterm disconnect
