@@ -117,7 +117,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block clock_trunk_$name]
+  set output [odb::dbNet_create $block clock_trunk_${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

@@ -106,7 +106,7 @@ proc pad {input count} {
     $buffer setPlacementStatus PLACED
     $input disconnect
     [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $input connect $output
