@@ -19,6 +19,39 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# clock-domain crossings between core_clk and apb_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through the apb_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.reload_req", "u_cfg_cdc.reload_ack", "u_cfg_cdc.snap_req", "u_cfg_cdc.snap_ack", "u_cfg_cdc.core_reset_flag", "u_cfg_cdc.core_ready_flag"]
+modes = ["func"]
+reason = "request and acknowledge levels of the configuration, reload and snapshot handshakes, and the core's reset and ready flags, each registered in its own domain and read through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_held"]
+modes = ["func"]
+reason = "the committed configuration word is held from the request until the acknowledge, and core_clk loads it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snap_held"]
+modes = ["func"]
+reason = "the batch snapshot is held from the request until the acknowledge, and the APB registers load it on the synchronized request"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/vds_top.func.sdc"]
