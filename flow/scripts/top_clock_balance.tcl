@@ -171,6 +171,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(VDS_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# scan enable tree by location, as in the tile
+source $::env(VDS_ROOT)/flow/scripts/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent $::env(VDS_HOLD_BUFFER_PERCENT)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

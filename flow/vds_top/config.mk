@@ -90,6 +90,11 @@ export VDS_CLOCK_TRUNK_SPAN = 135
 export VDS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export VDS_CLOCK_BALANCE_TOLERANCE = 5
 export VDS_HOLD_BUFFER_PERCENT = 50
+# Case analysis hides scan_en from the resizer, so its tree is built by
+# location. Unbuffered, the port drove 5,300 scan enables at a slew of 2.4 us
+# (signoff's electrical check on run top-route-6).
+export VDS_SCAN_ENABLE_FANOUT = 48
+export VDS_SCAN_ENABLE_BINS = 10 30 60 120
 
 # routing and the final report
 # The tile's layout joins the GDS when its views come with one. The placed
