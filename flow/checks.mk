@@ -15,7 +15,8 @@ VDS_OUTLINE_TOLERANCE := 0.02
 vds_outline = VDS_OUTLINE_RATIO=$(VDS_OUTLINE_RATIO_$(1)) VDS_OUTLINE_TOLERANCE=$(VDS_OUTLINE_TOLERANCE)
 
 .PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top \
-  checks-test scan-sim-test reset-4state-test slvt-share-test
+  clock-tree clock-tree-tile clock-tree-top \
+  checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test
 
 scan-sim-tile:
 	bash $(VDS_ROOT_DIR)/scripts/scan_sim.sh $(VDS_CHECK_OUT)/scan_vds_tile $(VDS_CHECK_TILE_DB)
@@ -41,11 +42,43 @@ slvt-share-top:
 	@mkdir -p $(VDS_CHECK_OUT)
 	@$(call vds_slvt,$(VDS_CHECK_TOP_DB),vds_top)
 
+# Clock arrivals at every sink, one corner a session. The tile is read after
+# its clock tree with placement parasitics and clock wires on M5, as its tree
+# was built; the top is read routed with its SPEF.
+VDS_CLOCK_TILE_DB ?= $(VDS_TILE_RESULTS)/4_cts.odb
+VDS_CLOCK_TILE_SDC ?= $(VDS_TILE_RESULTS)/4_cts.sdc
+VDS_CLOCK_TILE_SPEF ?=
+VDS_CLOCK_TOP_DB ?= $(VDS_TOP_RESULTS)/6_final.odb
+VDS_CLOCK_TOP_SDC ?= $(VDS_TOP_RESULTS)/6_final.sdc
+VDS_CLOCK_TOP_SPEF ?= $(VDS_TOP_RESULTS)/6_final.spef
+VDS_CLOCK_RENAME ?= 0
+VDS_CLOCK_CORNERS := slow fast
+VDS_CHECK_THREADS ?= 2
+
+vds_clock = $(2) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$(3) \
+  NUM_CORES=$(VDS_CHECK_THREADS) CORNERS=$(3) VDS_CLOCK_DB=$(4) VDS_CLOCK_SDC=$(5) VDS_CLOCK_SPEF=$(6) \
+  VDS_CLOCK_NAMES="$(7)" VDS_CLOCK_RENAME=$(VDS_CLOCK_RENAME) VDS_CLOCK_OUT=$(VDS_CHECK_OUT)/clock_$(1) $(8) \
+  > $(VDS_CHECK_OUT)/clock_tree_$(1)_$(3).log 2>&1; \
+  status=$$?; grep "^clock-tree" $(VDS_CHECK_OUT)/clock_tree_$(1)_$(3).log; \
+  [ $$status = 0 ] && grep -q "^clock-tree PASS" $(VDS_CHECK_OUT)/clock_tree_$(1)_$(3).log || failed=1;
+
+clock-tree: clock-tree-tile clock-tree-top
+clock-tree-tile:
+	@mkdir -p $(VDS_CHECK_OUT)
+	@failed=0; $(foreach corner,$(VDS_CLOCK_CORNERS),$(call vds_clock,vds_tile,$(call vds_orfs,vds_tile),$(corner),$(VDS_CLOCK_TILE_DB),$(VDS_CLOCK_TILE_SDC),$(VDS_CLOCK_TILE_SPEF),core_clk,VDS_CLOCK_WIRE_LAYER=M5)) exit $$failed
+clock-tree-top:
+	@mkdir -p $(VDS_CHECK_OUT)
+	@failed=0; $(foreach corner,$(VDS_CLOCK_CORNERS),$(call vds_clock,vds_top,$(vds_top_orfs),$(corner),$(VDS_CLOCK_TOP_DB),$(VDS_CLOCK_TOP_SDC),$(VDS_CLOCK_TOP_SPEF),core_clk apb_clk,)) exit $$failed
+
 # failing-input tests of the checks above
-checks-test: scan-sim-test reset-4state-test slvt-share-test
+checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test
 scan-sim-test:
 	VDS_CHECK_ODB=$(VDS_CHECK_TILE_DB) bash $(VDS_ROOT_DIR)/tests/scan_sim/run.sh
 reset-4state-test:
 	bash $(VDS_ROOT_DIR)/tests/reset_x/run.sh
 slvt-share-test:
 	VDS_CHECK_ODB=$(VDS_CHECK_TILE_DB) bash $(VDS_ROOT_DIR)/tests/slvt_share/run.sh
+clock-tree-test:
+	VDS_CHECK_ODB=$(VDS_CLOCK_TILE_DB) VDS_CHECK_SDC=$(VDS_CLOCK_TILE_SDC) \
+	  VDS_CHECK_RUN="$(call vds_orfs,vds_tile) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/clock_tree.tcl NUM_CORES=$(VDS_CHECK_THREADS) VDS_CLOCK_WIRE_LAYER=M5" \
+	  bash $(VDS_ROOT_DIR)/tests/clock_tree/run.sh
