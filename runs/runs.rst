@@ -164,6 +164,9 @@ slack here is an estimate. Overflow is the global router's final figure.
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`.
 
+The clock arrivals at every sink of the tile after its clock tree and of the
+routed top, runs clock-tree-1 and clock-tree-2, are in :doc:`clock_tree`.
+
 The testbench's own checks are not flow runs and stand in a record of their
 own: mutants-top-1, mutants-top-2, mutants-tile-1 and coverage-top-1 in
 :doc:`bench_checks`.

@@ -69,8 +69,13 @@ Open, each listed in `signoff/pending` where a check judges it:
   figures, which is listed as a project row.
 - The top's scan chains failed the shift simulation because of a net name
   that stitching left behind. The stitching is fixed and not rerun.
-- Not written yet: the flat-timing, idle-power, skew and insertion-delay
-  scripts. Revision A1 is not built.
+- Not written yet: the flat-timing and idle-power scripts. Revision A1 is
+  not built.
+- The top's clock trunk and delay buffers share their names with their
+  output nets, so the SPEF reader drops those nets' extracted wires, and the
+  routed top's clock arrivals and slack in top-route-6 were timed without
+  them (run record "Clock tree arrivals"). Read with the cells renamed, the registers'
+  arrivals spread 62.4 ps instead of 130.0 ps at the slow corner.
 - The input rate holds one point per cycle for batches whose walk fits in the
   next batch's stream time. Short batches fall to 0.43 points per cycle
   (bench `batches`), and a batch on a plane through octant 0 can load node
@@ -96,6 +101,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make scan-sim-tile`, `make scan-sim-top` | shift simulation of every scan chain of the placed netlist |
 | `make reset-4state` | four-state reset run of the top's RTL in Icarus |
 | `make slvt-share` | SLVT share of each placed level |
+| `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
 | `make checks-test` | the failing-input tests of these checks |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
