@@ -19,6 +19,22 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# ports that the interface leaves unused or fixed
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[104]", "s_axis_tdata[105]", "s_axis_tdata[106]", "s_axis_tdata[107]", "s_axis_tdata[108]", "s_axis_tdata[109]", "s_axis_tdata[110]", "s_axis_tdata[111]", "s_axis_tdata[112]", "s_axis_tdata[113]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "bits 127 to 104 of the point beat are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two low bits of the byte address are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "record bits that no record type uses are zero, and the record type is 1 or 2, so its two upper bits are zero"
+
 # clock-domain crossings between core_clk and apb_clk, and the two resets
 [[crossing]]
 scheme = "reset"
