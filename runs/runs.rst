@@ -100,6 +100,16 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 27,458 after the first pass
      - 5,537
      - :doc:`tile_route`
+   * - tile-route-2
+     - vds_tile
+     - detailed route, GDS and views
+     - -54.0
+     - -5,405
+     - -5.5
+     - 0
+     - 4 (M4 spacing at leaf bank edges)
+     - 14,462 with memories
+     - :doc:`tile_route`
    * - top-route-1
      - vds_top
      - detailed placement, spine 34.0 um, APB and merge fenced

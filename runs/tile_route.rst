@@ -48,6 +48,50 @@ the router had not written its report. The next step is to read the
 violation map once the pass ends, then widen the channels or lower the M3
 derate, and judge the change at global route.
 
+Routed tile
+-----------
+
+Run tile-route-2 took the same RTL (commit 52f4bb6, unchanged since) from
+placement to GDS and the hand-off views with ``make tile-views``, on the flow
+of commit 280c710 and the scan-enable net names of the next commit. Placement
+now carries the spare stitching fix. Global routing runs as the tile's own
+stage (60 congestion passes, M5 and M6 derated 10%) and the detailed route at
+eight threads.
+
+The first pass of the scratch route on the tile-route-1 database was read
+before this run. Its 6,942 violations after the second pass lay in the two
+logic channels and the south strip, mostly M2 end-of-line keep-outs and M3
+spacing to the supply vias. Nothing there called for a floorplan change,
+since the count fell by three quarters in one pass.
+
+==========================  ===========  ===========  ============  ===========
+figure                      placement    clock tree   global route  routed
+==========================  ===========  ===========  ============  ===========
+setup WNS, SS (ps)          +46.8        +25.4        +2.5          -54.0
+setup TNS, SS (ps)          0            0            0             -5,405
+hold WNS, FF (ps)                        +4.8         +3.8          -5.5
+overflow                                              0
+router violations                                                   4
+==========================  ===========  ===========  ============  ===========
+
+The routed figures are from the extracted final report, one corner a session,
+and rest on the typical-only SRAM view with a 10% derate, so they are
+estimates. The detailed route took 71 minutes at eight threads and went
+26,823, 7,092 and then down to 19 violations within seven passes. Four M4
+spacing violations stayed to the end, each where a ``node_link_data`` wire
+runs along the top edge of a leaf bank (y = 75.84 um), beside the macro's own
+M4 shapes.
+
+The worst setup paths run from node bank 0's read data into the write-back
+table (``g_node_bank[0].u_ram/u_ram/rd_out[122]`` to ``u_table/word_q[65]``,
+-54.0 ps; 293 endpoints miss). The worst hold paths are shift paths at FF
+(``u_walk/div_index[25]`` to ``u_out_queue/entry_q[0][7]/SI``, -5.5 ps, 63
+endpoints). Both are left to an ECO on the routed database, which is not
+written yet. The design area is 14,462 um2 at 80% of the core with the
+memories.
+
+.. image:: vds_tile_route.png
+
 Not checked
 -----------
 

@@ -18,12 +18,13 @@ top is in `runs/vds_top_place.png`.
 
 ## Status
 
-The design is not signed off. No level has been routed to the end, so there
-is no GDS, no hand-off view from a routed level and no full `signoff` run.
-The figures below come from the runs named in the last column
-(`runs/runs.rst`), on the RTL of commit c8bd984 unless the row says
-otherwise. Slack rests on the typical-only SRAM view with a 10% derate and is
-an estimate.
+The design is not signed off. The tile is routed to GDS with its hand-off
+views (run tile-route-2, flow of commit 280c710 with the scan-enable net fix,
+RTL of commit 52f4bb6, which is the current RTL) and has had a `signoff run`
+whose checks are listed below; the run had not ended when these figures were
+taken. The top was routed to GDS only on the tile's placed views (top-route-6)
+and has had no full `signoff` run. The RTL freeze is not declared. Slack rests
+on the typical-only SRAM view with a 10% derate and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,51 +32,54 @@ an estimate.
 | testbench runs | all pass | 11 of 11 at both levels | bench-top-2, bench-tile-1 |
 | mutants caught, top (all, control) | at least 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | commit 0eb9f46 |
 | mutants caught, tile (all, control) | at least 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | commit 0eb9f46 |
-| RTL coverage, top (lines, branches) | at least 90% each | 100%, 99.58% | coverage-top-1, commit 600acae (before the two-tree change) |
+| RTL coverage (lines, branches) | at least 90% each | tile 100%, 99.70%; top 100%, 99.79% | `signoff run --only coverage`, commit dbce1b5 RTL |
 | tile cells (without buffers and ties) | about 26,000 | 36,259 | tile-route-1 |
 | top logic cells (without buffers and ties) | about 15,000 | 27,286 | top-trial-2 |
-| tile setup WNS, SS | no worse than -62 ps placed, 0 signed off | +50.6 ps placed, +23.2 after the tree, +0.5 at global route | tile-route-1 |
-| tile hold WNS, FF and SS | 0 | +5.0 ps at global route | tile-route-1 |
-| tile global-route overflow | none | 0 | tile-route-1 |
-| tile detailed route | no violation | not ended (27,458 after the first pass) | tile-route-1 |
-| top placed setup WNS, SS | no worse than -62 ps | +56.0 ps | top-trial-2 |
+| tile setup WNS, SS, extracted | 0 | -54.0 ps (293 endpoints, TNS -5,405 ps) | tile-route-2 |
+| tile hold WNS, FF, extracted | 0 | -5.5 ps (63 endpoints) | tile-route-2 |
+| tile global-route overflow | none | 0 | tile-route-2 |
+| tile detailed route | no violation | 4 (M4 spacing at leaf bank edges) | tile-route-2 |
+| tile slew | Liberty and SDC limits | 111 pins over at SS, worst 1.09 ns in `g_node_bank[3].u_arb` | tile `signoff run` |
+| top routed setup / hold, on placed tile views | 0 | -58.2 ps / -24.4 ps, read from a SPEF that dropped the clock trunk's wires | top-route-6 |
 | SLVT share | at most 32% per level | 0.0% tile, 0.0% top | checks-trial-1 |
 | four-state reset run | no unknown control output | none | checks-trial-2 |
 | tile scan shift simulation | every chain | 4 of 4 chains | checks-trial-1 |
 | top scan shift simulation | every chain | 1 of 17 chains (fix not rerun) | checks-trial-1 |
-| sign-off | SIGNOFF PASS | not run | |
+| sign-off, tile | SIGNOFF PASS | not passed: electrical and slack fail, the other checks that had ended pass (lock, design, size, structure, crossings, equiv, placement, grid, macros, lvs, parasitics, corners, clocks, sdc, constrained, exceptions) | tile `signoff run` at commit of this README |
+| sign-off, top | SIGNOFF PASS | not run in full; crossings and structure pass on the top-route-6 database with the entries now in its configuration | scratch runs on top-route-6 |
 
 Closed: the specification, interface and integration notes; the review
 table with four rounds (DR1 to DR29); the tree-update models; the full-size
-RTL of both levels, in which each tile inserts the next batch while it walks
-the last one; the testbench with its reference model and the cases that the
-reviews call for; the mutant bars at both levels; the constraints of both
-modes; the flow of the tile through global route and of the top through its
-clock tree (with the tile's placed views); the own checks for scan shift,
-the four-state reset run and SLVT share, and the spare-cell count script,
-which has not been run on a finished tile.
+RTL of both levels; the testbench with its reference model and the cases
+that the reviews call for; the mutant bars and coverage at both levels; the
+constraints of both modes; the tile's flow to GDS and its routed views, one
+corner a session; the top's flow to GDS on placed tile views; the top's
+crossing and structure entries; the own checks for scan shift, the four-state
+reset run, SLVT share, clock skew and insertion delay, and the spare-cell
+count script.
 
 Open, each listed in `signoff/pending` where a check judges it:
 
-- Detailed routing of the tile did not end in the session (27,458 violations
-  after the first pass, channels at 66.7% on M3), so neither level has a GDS,
-  routed views or a full `signoff` run, and the freeze is not declared.
-- The top's new floorplan (a 34 um spine, fenced APB and merge, a clock
-  trunk along the spine) reached its clock tree with the tile's placed views
-  only; it has not been routed.
+- Tile timing after routing: setup -54.0 ps on node bank 0's read data into
+  the write-back table and hold -5.5 ps on shift paths at FF, with 111 slew
+  misses in node bank 3's arbiter, four M4 spacing violations beside the leaf
+  banks' top edges. They are for an ECO on the routed database, not written.
+- The top has not been run on the routed tile's views. Its flow now names the
+  clock trunk's and delay buffers' nets apart from the cells (the SPEF reader
+  had dropped those wires) and builds a scan-enable tree by location (the
+  unbuffered port drove 5,300 scan enables at 2.4 us). Neither change has
+  been run.
+- No full `signoff run` of the top, no flat timing across the hierarchy and no
+  idle-power figure: those two scripts are not finished. Revision A1 is not
+  built, and the freeze is not declared.
 - Both levels are above their planned cell counts (tile 36,259 against about
-  26,000 at every accepted `CONTEXTS`, top 27,286 against about 15,000). The
-  locked planned sizes (52,000 and 30,000) are twice the requirements'
-  figures, which is listed as a project row.
+  26,000, top 27,286 against about 15,000). The locked planned sizes (52,000
+  and 30,000) are twice the requirements' figures, which is listed as a
+  project row.
 - The top's scan chains failed the shift simulation because of a net name
-  that stitching left behind. The stitching is fixed and not rerun.
-- Not written yet: the flat-timing and idle-power scripts. Revision A1 is
-  not built.
-- The top's clock trunk and delay buffers share their names with their
-  output nets, so the SPEF reader drops those nets' extracted wires, and the
-  routed top's clock arrivals and slack in top-route-6 were timed without
-  them (run record "Clock tree arrivals"). Read with the cells renamed, the registers'
-  arrivals spread 62.4 ps instead of 130.0 ps at the slow corner.
+  that stitching left behind (signoff's structure check also reads the 16
+  chain-end nets as multiply driven on top-route-6). The stitching is fixed
+  and not rerun.
 - The input rate holds one point per cycle for batches whose walk fits in the
   next batch's stream time. Short batches fall to 0.43 points per cycle
   (bench `batches`), and a batch on a plane through octant 0 can load node
