@@ -92,6 +92,25 @@ memories.
 
 .. image:: vds_tile_route.png
 
+The project's own checks were run on the routed database of tile-route-2:
+
+==============================  ==========================================  =======
+check                           figure                                      verdict
+==============================  ==========================================  =======
+scan shift simulation           4 chains of 1,330 to 1,336 flops            pass
+SLVT share                      54 of 45,036 cells (0.1%)                   pass
+clock arrivals, SS, extracted   registers 453.0 / 484.1 / 520.6 ps,         pass
+                                spread 67.5; memories spread 34.4
+clock arrivals, FF, extracted   registers 241.9 / 266.2 / 304.2 ps,         pass
+                                spread 62.4; memories spread 25.7
+spare cells                     2.52% of cell area, 1,170 gates, 117        fail
+                                flops; 39 spare flops outside the chains
+==============================  ==========================================  =======
+
+The spare check fails on 39 spare flops that are on no scan chain in the
+routed tile, although the placement-time check counted every scan flop on a
+chain. The cause was not traced.
+
 Not checked
 -----------
 

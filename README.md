@@ -41,9 +41,11 @@ on the typical-only SRAM view with a 10% derate and is an estimate.
 | tile detailed route | no violation | 4 (M4 spacing at leaf bank edges) | tile-route-2 |
 | tile slew | Liberty and SDC limits | 111 pins over at SS, worst 1.09 ns in `g_node_bank[3].u_arb` | tile `signoff run` |
 | top routed setup / hold, on placed tile views | 0 | -58.2 ps / -24.4 ps, read from a SPEF that dropped the clock trunk's wires | top-route-6 |
-| SLVT share | at most 32% per level | 0.0% tile, 0.0% top | checks-trial-1 |
+| SLVT share | at most 32% per level | 0.1% routed tile (tile-route-2), 0.0% placed top (checks-trial-1) | |
 | four-state reset run | no unknown control output | none | checks-trial-2 |
-| tile scan shift simulation | every chain | 4 of 4 chains | checks-trial-1 |
+| tile scan shift simulation | every chain | 4 of 4 chains on the routed tile | tile-route-2 |
+| tile spare cells | 2% of cell area, flops on chains | 2.52%, but 39 of 117 spare flops on no chain | tile-route-2 |
+| tile clock arrivals, SS | every sink timed | registers 453.0 to 520.6 ps (spread 67.5), memories spread 34.4 | tile-route-2 |
 | top scan shift simulation | every chain | 1 of 17 chains (fix not rerun) | checks-trial-1 |
 | sign-off, tile | SIGNOFF PASS | not passed: electrical and slack fail, the other checks that had ended pass (lock, design, size, structure, crossings, equiv, placement, grid, macros, lvs, parasitics, corners, clocks, sdc, constrained, exceptions) | tile `signoff run` at commit of this README |
 | sign-off, top | SIGNOFF PASS | not run in full; crossings and structure pass on the top-route-6 database with the entries now in its configuration | scratch runs on top-route-6 |
