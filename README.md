@@ -47,7 +47,7 @@ on the typical-only SRAM view with a 10% derate and is an estimate.
 | tile spare cells | 2% of cell area, flops on chains | 2.52%, but 39 of 117 spare flops on no chain | tile-route-2 |
 | tile clock arrivals, SS | every sink timed | registers 453.0 to 520.6 ps (spread 67.5), memories spread 34.4 | tile-route-2 |
 | top scan shift simulation | every chain | 1 of 17 chains (fix not rerun) | checks-trial-1 |
-| sign-off, tile | SIGNOFF PASS | not passed: electrical and slack fail, the other checks that had ended pass (lock, design, size, structure, crossings, equiv, placement, grid, macros, lvs, parasitics, corners, clocks, sdc, constrained, exceptions) | tile `signoff run` at commit of this README |
+| sign-off, tile | SIGNOFF PASS | not passed: electrical, slack and routing (the four M4 spacings) fail; lock, design, bench, coverage, size, structure, crossings, equiv, rtl, placement, grid, macros, power, ir, drc, lvs, parasitics, corners, clocks, sdc, constrained and exceptions pass; mutants, gatesim, levels, goals, faults and record had not ended | tile `signoff run` at commit of this README |
 | sign-off, top | SIGNOFF PASS | not run in full; crossings and structure pass on the top-route-6 database with the entries now in its configuration | scratch runs on top-route-6 |
 
 Closed: the specification, interface and integration notes; the review
