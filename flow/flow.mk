@@ -214,7 +214,7 @@ $(VDS_TILE)/stamps/final.done: $(VDS_TILE)/stamps/final.sha256 | $(VDS_TILE)/sta
 # is not used, since it would fill again from a 5_route.odb that the variant
 # does not have.
 VDS_TILE_ECO := $(VDS_FLOW_BUILD)/vds_tile/results/asap7/vds_tile/eco
-VDS_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_ECO_SLEW_MARGIN=10
+VDS_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_ECO_SLEW_MARGIN=10 VDS_ECO_SLEW_LIMIT=320
 vds_eco = $(call vds_orfs,vds_tile) FLOW_VARIANT=eco
 vds_eco_corner = $(vds_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_corner.tcl RUN_LOG_NAME_STEM=corner_$(1) \
   CORNERS=$(1) > $(VDS_TILE)/eco_report_$(1).txt

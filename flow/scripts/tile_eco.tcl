@@ -85,6 +85,60 @@ foreach inst $locked {
 }
 utl::report "[llength $locked] cells held in place"
 
+# Drivers still over the slew limit are upsized in place. The buffers that
+# repair puts on such a net can land over a memory and be legalized far off
+# it, which left one INVx1 in node bank 3's arbiter driving 92 loads at
+# 1.0 ns after every round. The net keeps its extracted parasitics, so its
+# slew here is the routed one.
+proc upsized_master {master} {
+  set pattern {^(.+?x)([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$}
+  if {![regexp $pattern [$master getName] -> base size fraction suffix flavour]} {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp $pattern [$candidate getName] -> other_base other_size other_fraction other_suffix other_flavour]} continue
+      if {$other_base ne $base || $other_flavour ne $flavour || $other_fraction ne ""} continue
+      if {$other_size >= 3 * $size && ($best eq "NULL" || $other_size < $best_size)} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+set limit [expr {0.9 * $::env(VDS_ECO_SLEW_LIMIT)}]
+set upsized {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+  set slew [get_property $pin slew_max]
+  if {$slew < $limit} continue
+  set bigger [upsized_master [$inst getMaster]]
+  if {$bigger eq "NULL"} {
+    utl::warn FLW 987 [format "%s (%s) drives %.0f ps and has no larger size" [$inst getName] [[$inst getMaster] getName] $slew]
+    continue
+  }
+  utl::report [format "upsized %s from %s to %s (%.0f ps at its output)" [$inst getName] [[$inst getMaster] getName] [$bigger getName] $slew]
+  $inst swapMaster $bigger
+  lappend upsized $inst
+}
+if {[llength $upsized] > 0} {
+  foreach inst $locked {
+    if {$inst ni $upsized} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement -max_displacement $::env(VDS_LEGAL_REACH)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::report "[llength $upsized] drivers upsized for slew"
+
 # cells and nets that the edits changed
 set changed_cells {}
 set added_cells 0

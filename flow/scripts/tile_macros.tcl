@@ -32,10 +32,13 @@ set columns [list \
   [list [expr {[$core xMax] - $column_width}] R0]]
 
 # Node banks stand flush with the north edge. Their origins stay on the M4
-# pitch so that every memory pin lies on a track.
+# pitch so that every memory pin lies on a track. Each leaf bank stands one
+# M4 pitch clear of the node bank above: abutting, the node bank's lowest
+# pin (rd_out[0], M4) lay 48 nm from the leaf bank's M4 obstruction, where
+# the wide-metal spacing asks 72 nm, and no router could clear it.
 set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitchY]
 set y_node [expr {([$core yMax] - $node_height) / $m4_pitch * $m4_pitch}]
-set y_leaf [expr {$y_node - $leaf_height}]
+set y_leaf [expr {($y_node - $leaf_height - $m4_pitch) / $m4_pitch * $m4_pitch}]
 
 foreach node $node_banks leaf $leaf_banks column $columns {
   lassign $column x orient
