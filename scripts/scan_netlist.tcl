@@ -51,6 +51,7 @@ write_verilog -remove_cells $physical $::env(VDS_SCAN_NETLIST)
 # Follows a chain back from its output port through scan flops, buffers,
 # inverters and the chains of hardened blocks, to a scan input port.
 proc trace_chain {block bterm} {
+  global on_chain
   set flops 0
   set inverters 0
   set through {}
@@ -70,6 +71,7 @@ proc trace_chain {block bterm} {
     } elseif {[string match SDFH* [$master getName]] && $pin eq "QN"} {
       incr flops
       if {$flops > 200000} { return [list "loop"] }
+      dict set on_chain [$inst getName] 1
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
       set net [[$inst getFirstInput] getNet]
@@ -89,9 +91,9 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} { lappend outputs [list $chain $bterm] }
 }
 if {[llength $outputs] == 0} { fail "no scan_out port" }
+set on_chain [dict create]
 set handle [open $::env(VDS_SCAN_CHAINS) w]
 set broken 0
-set chained 0
 foreach entry [lsort -integer -index 0 $outputs] {
   lassign $entry chain bterm
   set found [trace_chain $block $bterm]
@@ -101,7 +103,6 @@ foreach entry [lsort -integer -index 0 $outputs] {
     continue
   }
   lassign $found - start flops inverters through
-  incr chained $flops
   set length $flops
   set invert [expr {($flops + $inverters) % 2}]
   set crossings {}
@@ -119,8 +120,23 @@ foreach entry [lsort -integer -index 0 $outputs] {
 close $handle
 if {$broken} { fail "$broken chains do not reach a scan input" }
 
-set scan_flops 0
+# flops off the chains
+# The first stages of the synchronizers and reset synchronizers sample a
+# signal of another domain or an asynchronous reset, so they stay plain flops
+# off the chains. Every other flop must be on a chain.
+set first_stage {^(u_core_reset_sync|u_apb_reset_sync|u_cfg_cdc/u_core_sync|u_cfg_cdc/u_apb_sync)/meta_q[^/]*$}
+set capable 0
+set first_stages 0
+set off_chain {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
+  if {[regexp $first_stage [$inst getName]]} {
+    incr first_stages
+    continue
+  }
+  incr capable
+  if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
 }
-puts "scan flops: [$block getName] has $chained of $scan_flops scan flops on chains"
+puts "scan flops: [$block getName] has [expr {$capable - [llength $off_chain]}] of $capable scan-capable flops on chains,\
+  $first_stages synchronizer first stages left out"
+puts "off chains: [llength $off_chain] [join [lrange [lsort -dictionary $off_chain] 0 3] {, }]"

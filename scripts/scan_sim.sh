@@ -94,7 +94,10 @@ shortest=$(printf '%s\n' "${lengths[@]}" | sort -n | head -1)
 longest=$(printf '%s\n' "${lengths[@]}" | sort -n | tail -1)
 figures="$count chains of $shortest to $longest flops, $bits bits judged at each output"
 shadowed=0
+off_chain=0
 for log in "$out"/netlist_*.log; do
+  design=${log#$out/netlist_}
+  design=${design%.log}
   coverage=$(sed -n 's/^scan flops: //p' "$log")
   [ -n "$coverage" ] || fail "no scan flop count in $log"
   figures="$figures; $coverage"
@@ -102,11 +105,16 @@ for log in "$out"/netlist_*.log; do
   [[ $(grep '^nets named as ports: ' "$log") =~ $pattern ]] || fail "no port name count in $log"
   if [ "${BASH_REMATCH[1]}" != 0 ]; then
     shadowed=1
-    design=${log#$out/netlist_}
-    figures="$figures; ${BASH_REMATCH[1]} nets of ${design%.log} named as ports they do not drive (${BASH_REMATCH[2]})"
+    figures="$figures; ${BASH_REMATCH[1]} nets of $design named as ports they do not drive (${BASH_REMATCH[2]})"
+  fi
+  pattern='^off chains: ([0-9]+) ?(.*)$'
+  [[ $(grep '^off chains: ' "$log") =~ $pattern ]] || fail "no count of flops off the chains in $log"
+  if [ "${BASH_REMATCH[1]}" != 0 ]; then
+    off_chain=1
+    figures="$figures; ${BASH_REMATCH[1]} scan-capable flops of $design off the chains (${BASH_REMATCH[2]})"
   fi
 done
-if [ ${#failed[@]} -gt 0 ] || [ $shadowed = 1 ]; then
+if [ ${#failed[@]} -gt 0 ] || [ $shadowed = 1 ] || [ $off_chain = 1 ]; then
   echo "scan-sim $level FAIL: $figures; chains ${failed[*]:-none} wrong"
   exit 1
 fi

@@ -33,5 +33,25 @@ switch $::env(VDS_MUTATION) {
     $inner rename "scan_out\[1\]"
     puts "chain net before [$inst getName] renamed to scan_out\[1\]"
   }
+  flop_bypassed {
+    set flops [lsort [lmap inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      $inst getName
+    }]]
+    foreach name [lrange $flops [expr {[llength $flops] / 2}] end] {
+      set inst [$block findInst $name]
+      set next ""
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next ne ""} break
+    }
+    set previous [[$inst findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $previous
+    puts "chain taken past [$inst getName] straight to [$next getName]"
+  }
 }
 write_db $::env(VDS_MUTATE_OUT)

@@ -40,6 +40,7 @@ done <<'CASES'
 flop_enable_open ^  chain [0-3]: [0-9]+ of 80 bits wrong, [1-9][0-9]* unknown
 gate_test_low ^scan-sim vds_tile FAIL: .*; chains [0-3 ]+ wrong
 net_named_as_port ^scan-sim vds_tile FAIL: .*1 nets of vds_tile named as ports they do not drive \(scan_out\[1\]\)
+flop_bypassed ^scan-sim vds_tile FAIL: .*; 1 scan-capable flops of vds_tile off the chains \([^)]+\)
 CASES
 
 # one flop more than the netlist holds, on the simulation just built
