@@ -80,15 +80,16 @@ clock-tree-top:
 # one set of extraction rules, so the top's one SPEF serves both corners.
 VDS_FLAT_TOP_NETLIST ?= $(VDS_TOP_RESULTS)/6_final.v
 VDS_FLAT_TOP_SPEF ?= $(VDS_TOP_RESULTS)/6_final.spef
-VDS_FLAT_TILE_NETLIST ?= $(VDS_TILE_VIEWS)/vds_tile.v
+VDS_FLAT_TILE_VIEWS ?= $(VDS_TILE_VIEWS)
+VDS_FLAT_TILE_NETLIST ?= $(VDS_FLAT_TILE_VIEWS)/vds_tile.v
 VDS_FLAT_TILE_SPEF ?=
 VDS_FLAT_TILE_ESTIMATE ?=
 VDS_FLAT_LIBERTY_slow := SLOW_LIB_FILES
 VDS_FLAT_LIBERTY_fast := FAST_LIB_FILES
 vds_flat_env = VDS_FLAT_LIBERTY="$$($(call vds_orfs,vds_tile) print-$(VDS_FLAT_LIBERTY_$(1)) | sed -n 's/^$(VDS_FLAT_LIBERTY_$(1)): //p')" \
   VDS_FLAT_TOP_NETLIST=$(VDS_FLAT_TOP_NETLIST) VDS_FLAT_TOP_SPEF=$(VDS_FLAT_TOP_SPEF) \
-  VDS_FLAT_TILE_NETLIST=$(VDS_FLAT_TILE_NETLIST) VDS_FLAT_TILE_SPEF=$(or $(VDS_FLAT_TILE_SPEF),$(VDS_TILE_VIEWS)/vds_tile_$(1).spef) \
-  VDS_FLAT_TILE_VIEW=$(VDS_TILE_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE='$(VDS_FLAT_TILE_ESTIMATE)'
+  VDS_FLAT_TILE_NETLIST=$(VDS_FLAT_TILE_NETLIST) VDS_FLAT_TILE_SPEF=$(or $(VDS_FLAT_TILE_SPEF),$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).spef) \
+  VDS_FLAT_TILE_VIEW=$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE='$(VDS_FLAT_TILE_ESTIMATE)'
 
 flat-timing: flat-timing-slow flat-timing-fast
 flat-timing-slow: flat-timing-slow-func flat-timing-slow-shift

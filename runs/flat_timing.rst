@@ -15,7 +15,14 @@ edge, and the top's own paths between its registers and ports.
 
 A run passes only when setup and hold WNS are at least 0 and the inputs are
 whole. Every SPEF warning must be explained, and every driver that reaches
-a load must be annotated in full. The make targets are
+a load must be annotated in full. In the functional mode the case values of
+``scan_en`` and ``test_mode`` must reach the scan enable of every scan flop
+and the test enable of every clock gate, in each tile copy as in the top (in
+the top alone, the two pins of each tile view), or the run fails. The held
+scan enables select D, but the scan flops' unconditional SI checks stay in
+force, as they do in the functional mode of sign-off. Each class therefore
+also gives its count of scan-input endpoints and the worst slack of the
+other endpoints. The make targets are
 ``flat-timing-CORNER-MODE`` (``slow`` or ``fast``, ``func`` or ``shift``),
 ``flat-timing-slow``, ``flat-timing-fast`` and ``flat-timing``, on the final
 results of both levels in ``build/`` unless ``VDS_FLAT_*`` names other

@@ -232,6 +232,37 @@ set text [captured [list read_sdc $sdc]]
 foreach line [warnings $text] { problem "sdc: $line" }
 set_propagated_clock [all_clocks]
 
+# scan controls of the functional mode
+# The SDC holds scan_en and test_mode at 0 at the ports. The value must reach
+# the scan enable of every scan flop and the test enable of every clock gate,
+# in each tile copy as in the top. The top alone sees the tiles as views, so
+# their two pins are checked there.
+if {$mode eq "func"} {
+  set cells [get_cells *]
+  if {$scope eq "flat"} {
+    foreach tile $tiles { lappend cells {*}[get_cells $tile/*] }
+  }
+  set enables {}
+  foreach cell $cells {
+    set reference [get_property $cell ref_name]
+    if {[regexp {^(SDF|ICG)} $reference]} {
+      lappend enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    } elseif {$reference eq "vds_tile" && $scope eq "top"} {
+      lappend enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == scan_en || lib_pin_name == test_mode"]
+    }
+  }
+  if {![llength $enables]} { fail "no scan or test enables found" }
+  set free {}
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} { lappend free [get_full_name $pin] }
+  }
+  if {[llength $free]} {
+    fail "[llength $free] of [llength $enables] scan and test enables are not held at 0,\
+      such as [join [lrange [lsort -dictionary $free] 0 2] {, }]"
+  }
+  puts "held at 0: [llength $enables] scan and test enables"
+}
+
 # The memories have only a typical view. The tile's SDC gives them twice the
 # derate, and the top's SDC, which sees the tile through its view, does not.
 if {$scope eq "flat"} {
@@ -274,11 +305,14 @@ foreach group [sta::path_group_names] {
 set classes [dict create inside $inside_groups across $across_groups top $top_groups]
 
 # Worst slack and total negative slack of each class, in ps, from the worst
-# path to every endpoint in its groups.
+# path to every endpoint in its groups. The scan inputs are counted apart as
+# well, since the functional mode times them too.
 proc figures {groups delay} {
   set worst ""
   set total 0.0
   set endpoints 0
+  set scan_inputs 0
+  set worst_other ""
   foreach group $groups {
     foreach end [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 10000000 \
         -endpoint_path_count 1] {
@@ -286,9 +320,14 @@ proc figures {groups delay} {
       incr endpoints
       if {$worst eq "" || $slack < $worst} { set worst $slack }
       if {$slack < 0} { set total [expr {$total + $slack}] }
+      if {[string match */SI [get_full_name [$end pin]]]} {
+        incr scan_inputs
+      } elseif {$worst_other eq "" || $slack < $worst_other} {
+        set worst_other $slack
+      }
     }
   }
-  return [list $worst $total $endpoints]
+  return [list $worst $total $endpoints $scan_inputs $worst_other]
 }
 
 set results {}
@@ -322,9 +361,10 @@ puts "== $scope, $mode, $corner"
 set lines {}
 dict for {class checks} $results {
   dict for {check figures} $checks {
-    lassign $figures worst total endpoints
+    lassign $figures worst total endpoints scan_inputs worst_other
     lappend lines "$class $check [expr {$worst eq "" ? "none" : $worst}] $total $endpoints"
-    puts [format "%-7s %-6s WNS %8s ps  TNS %10.1f ps  %6d endpoints" $class $check [show $worst] $total $endpoints]
+    puts [format "%-7s %-6s WNS %8s ps  TNS %10.1f ps  %6d endpoints  %6d scan inputs, WNS %8s ps on the rest" \
+      $class $check [show $worst] $total $endpoints $scan_inputs [show $worst_other]]
   }
 }
 

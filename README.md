@@ -116,7 +116,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-final`, `make top-final` | the flow of each level to GDS |
 | `make tile-eco` | one ECO round on the routed tile (slew, setup and hold repair, reroute), written as the flow variant `eco`, which the tile's views and sign-off read |
 | `make signoff` | `signoff run` on both levels |
-| `make scan-sim-tile`, `make scan-sim-top` | shift simulation of every scan chain of the placed netlist |
+| `make scan-sim-tile`, `make scan-sim-top` | shift simulation of every scan chain of the placed netlist, which also fails on any flop off the chains other than a synchronizer first stage |
 | `make reset-4state` | four-state reset run of the top's RTL in Icarus |
 | `make slvt-share` | SLVT share of each placed level |
 | `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
