@@ -193,8 +193,12 @@ worse at the fast corner (15.5 against 27.5 ps) and across setup 109 ps
 worse at the fast corner. The worst across setup at the slow corner, -82.4
 ps flat against +112.2 ps with the views, is on the scan inputs of the first
 flop of two tile chains (``u_tile5/u_in_queue/entry_q[7][2]/SI``). The
-script reads the flow's functional SDC, which leaves scan_en free, so it
-times these shift paths at the core period. Sign-off's functional mode holds
-scan_en at 0 and does not time them. That is a weakness of the script, not
-fixed in this run. Each functional run took 13 to 17 minutes and about
-7.4 GB.
+functional runs hold scan_en and test_mode at 0, as sign-off does, and the
+ASAP7 scan flop keeps an SI check with no condition beside the two that
+depend on SE, so OpenSTA times SI at the core period in both. Sign-off's
+tile run shows the same: its worst functional hold at FF is an SI pin. The
+tile's timing view reads that across-edge SI path about 195 ps better than
+flat timing does; at the 10 ns shift period this costs nothing. Each
+functional run took 13 to 17 minutes and about 7.4 GB. The repeat of both
+functional runs after the script's enable check was added gave the same
+figures.

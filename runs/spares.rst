@@ -137,9 +137,10 @@ spare flop on a chain and lists no net.
 With the line that moves the later flop's scan input taken out of the edit
 (and its closing self-check with it), the same test failed: the spare check
 found the spares still outside, while the scan simulation passed with 5,214
-of 5,331 scan flops on chains. The simulation judges the chains, not the
-flops left off them, so the spare check is the one that catches a loose
-spare.
+of 5,331 scan flops on chains. At that run the simulation judged the
+chains and only counted the flops left off them; it now fails on any flop
+off the chains other than a synchronizer first stage (test case
+``flop_bypassed``), so both checks catch a loose spare.
 
 The edited copy was neither routed nor timed. Hold on the new links, from a
 spare to a flop about a micron away on the same leaf, is left to the hold

@@ -87,8 +87,6 @@ Open, each listed in `signoff/pending` where a check judges it:
   93 slew misses stay on one net in node bank 3's arbiter. The four M4
   spacing violations need the leaf banks one M4 pitch lower in the floorplan.
 - The top's full sign-off run has not ended and is not recorded.
-- Flat timing times the tiles' scan inputs in the functional mode, where
-  sign-off holds scan_en at 0.
 - Both levels are above their planned cell counts (tile 36,259 against about
   26,000, top 27,343 against about 15,000). The locked planned sizes (52,000
   and 30,000) are twice the requirements' figures, which is listed as a
