@@ -16,3 +16,21 @@ vds_tile,setup_slack_ns,-0.053969
 vds_tile,synth_cells,42086
 vds_tile,timed_endpoints,22606
 vds_tile,wire_length_um,396208
+vds_top,bench_idle_end_ns,5487.5
+vds_top,bench_idle_start_ns,2987.7
+vds_top,bench_input_points_per_cycle,1
+vds_top,bench_output_records_per_cycle,0.788
+vds_top,bench_short_batch_points_per_cycle,0.4307
+vds_top,cell_area_um2,5769.92
+vds_top,core_area_um2,189378
+vds_top,die_area_um2,190339
+vds_top,excepted_endpoints,3270
+vds_top,exceptions,20
+vds_top,hold_slack_ns,-0.019387
+vds_top,max_delays_ns,11.25
+vds_top,period_ns,1.25
+vds_top,power_mw,308.808
+vds_top,setup_slack_ns,-0.211134
+vds_top,synth_cells,29998
+vds_top,timed_endpoints,24062
+vds_top,wire_length_um,471271
