@@ -61,7 +61,8 @@
       "+test=config +seed=8",
       "+test=batches +seed=9",
       "+test=review +seed=10",
-      "+test=tree_model +seed=11"
+      "+test=tree_model +seed=11",
+      "+test=surface +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,7 @@ VDS_FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,flat-timin
 .PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top \
   clock-tree clock-tree-tile clock-tree-top \
   flat-timing flat-timing-slow flat-timing-fast $(VDS_FLAT_RUNS) \
-  idle-power-tile idle-power-top rtl-freeze rtl-freeze-test \
+  idle-power-tile idle-power-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
   checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test
 
 scan-sim-tile:
@@ -121,8 +121,16 @@ idle-power-top:
 rtl-freeze:
 	bash $(VDS_ROOT_DIR)/scripts/rtl_freeze.sh $(VDS_ROOT_DIR) $(VDS_ROOT_DIR)/signoff/rtl_freeze.sha256
 
+# The testbench's runs with probes inside the tiles: the root gate's wake
+# after every beat and the contention of each node bank.
+bench-probe:
+	bash $(VDS_ROOT_DIR)/scripts/bench_probe.sh $(VDS_CHECK_OUT)/bench_probe
+
 # failing-input tests of the checks above
-checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test
+checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test \
+  bench-probe-test
+bench-probe-test:
+	bash $(VDS_ROOT_DIR)/tests/bench_probe/run.sh
 rtl-freeze-test:
 	bash $(VDS_ROOT_DIR)/tests/rtl_freeze/run.sh
 scan-sim-test:

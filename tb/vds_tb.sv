@@ -79,6 +79,7 @@ module vds_tb;
     longint first_record_cycle = -1;
     longint trailer_cycle = 0;
     int emitted = 0;
+    longint counted = 0;
     logic [127:0] trailer = '0;
   endclass
 
@@ -354,6 +355,7 @@ module vds_tb;
       batch.trailer_cycle = cycle;
       batch.trailer = data;
       batch.emitted = out_records.size();
+      foreach (out_records[index]) batch.counted += longint'(out_records[index][103:96]);
       problem = judge(batch, out_records, data, expected_sequence);
       if (problem != "") begin
         fail($sformatf("batch %0d (%0d points): %s", expected_sequence, batch.points.size(), problem));
@@ -1520,6 +1522,67 @@ module vds_tb;
     check_snapshot(1'b1);
   endtask
 
+  // A node at level L is taken from bank (L + c) mod 4, and c mod 4 is x + 2y at the bit that the parent
+  // selects on, so z never moves a node between banks. On a wall at local y 818 with x from 680 to 687,
+  // x + 2y at bits 9 to 3 is 3, 2, 1, 0, 3, 2, 1, which puts the node of every level from 1 to 7 in bank 0,
+  // and bits 2 and 1 put half of the level-8 and level-9 nodes there. With the root, a point reads bank 0
+  // nine times in ten. A plane through octant 0 of every level reads it three times in ten (levels 0, 4
+  // and 8), close to the even share of 2.5.
+  task automatic test_surface();
+    localparam int WALL_X = 680;
+    localparam int WALL_Y = 818;
+    int wall_z[TILES];
+    int first;
+    longint bank0_reads = 0;
+    longint sent = 0;
+    longint accepted = 0;
+    longint counted = 0;
+    longint dropped = 0;
+    longint span;
+    cycle_limit = 60000;
+    start_up(WORK_SETTING);
+    foreach (wall_z[tile]) wall_z[tile] = 8 * random_below(128);
+
+    // four batches back to back, each with 200 points on an 8 by 8 voxel patch of the wall in every tile
+    first = done_batches.size();
+    for (int batch = 0; batch < 4; batch++) begin
+      vds_point_t points[$];
+      for (int index = 0; index < 1600; index++) begin
+        int tile = index % 8;
+        int x = WALL_X + random_below(8);
+        int z = wall_z[tile] + random_below(8);
+        longint key = tile_key(tile, x, WALL_Y, z);
+        bank0_reads++;
+        for (int level = 1; level < LEVELS; level++) if (node_bank(key, level) == 0) bank0_reads++;
+        points.push_back(tile_point(WORK_SETTING, tile, x, WALL_Y, z));
+      end
+      queue_batch(points, 0);
+    end
+    if (bank0_reads < 6400 * 17 / 2) fail($sformatf("the wall reads node bank 0 only %0d times for 6400 points", bank0_reads));
+    wait_quiet();
+
+    // the walk of each batch must run beside the insertion of the next
+    for (int batch = first; batch < done_batches.size(); batch++) begin
+      vds_tb_batch done = done_batches[batch];
+      if (batch > first && done.first_cycle > done_batches[batch - 1].trailer_cycle)
+        fail($sformatf("surface batch %0d started after the walk of the one before had ended", batch - first));
+      sent += done.points.size();
+      accepted += longint'(done.trailer[31:0]);
+      dropped += longint'(done.trailer[63:32]);
+      counted += done.counted;
+      $display("surface batch %0d: %s, points over %0d cycles, records over %0d cycles", batch - first,
+               done.model.describe(), done.last_cycle - done.first_cycle + 1, done.trailer_cycle - done.first_record_cycle + 1);
+    end
+    $display("surface: %0d points sent, %0d accepted, %0d in records, %0d dropped, %0.2f node bank 0 reads a point", sent,
+             accepted, counted, dropped, real'(bank0_reads) / real'(sent));
+    if (accepted != sent) fail($sformatf("%0d points sent but %0d accepted", sent, accepted));
+    if (counted + dropped != accepted) fail($sformatf("%0d points in records and %0d dropped, %0d accepted", counted, dropped, accepted));
+    if (dropped != 0) fail($sformatf("%0d points dropped from batches that fit every tile", dropped));
+    span = done_batches[$].last_cycle - done_batches[first].first_cycle + 1;
+    $display("FIGURE surface_points_per_cycle %0.4f", real'(sent) / real'(span));
+    check_snapshot(1'b1);
+  endtask
+
   // resets
 
   function automatic vds_setting_t variant(int number);
@@ -1907,6 +1970,7 @@ module vds_tb;
       "resets_apb": test_resets_apb();
       "resets_both": test_resets_both();
       "tree_model": test_tree_model();
+      "surface": test_surface();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
