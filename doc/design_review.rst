@@ -144,7 +144,9 @@ Second round
      - A wake flop on the ungated clock, set directly by ``pt_valid`` or
        ``pt_last``, is a
        term of the root enable in A0.
-     - wake term built in A0; the A1 change and its two-cycle test are not built yet
+     - wake term built in A0 and held to two cycles after every beat by the
+       probe build of the testbench (``make bench-probe``, see DR25); the A1
+       change is not built yet
    * - DR15
      - If ``vx_last`` rode on the last voxel record, the A1 singleton filter
        would remove it and hang the merge.
@@ -213,7 +215,12 @@ revision A1 gating, and found that they hold.
      - medium
      - Stated as a limit of the input rate in the specification
        (Throughput). The bank rule is unchanged.
-     - not covered; the ``workload`` run spreads its points over clusters
+     - bench ``surface`` (passes, run bench-top-3): four back-to-back
+       batches of 1,600 points on a wall patch in every tile that reads node
+       bank 0 nine times a point, every record checked and no point lost,
+       reach 0.8598 points per cycle. The probe build finds bank 0 busy in
+       94% of the tiles' open cycles (run bench-probe-1). A plane through
+       octant 0 of every level keeps 1.0 (run surface-octant0)
    * - DR20
      - The input queue absorbs a tile's excess walk time once, not in every
        batch, so short batches back to back fall below one point per cycle.
@@ -276,7 +283,12 @@ found that they hold.
      - medium
      - DR14 and the specification name both terms. A testbench check of the
        wake time needs the gate, which the testbench cannot see.
-     - not covered; a survivor of this kind is expected in the mutant run
+     - probe build of the testbench (``make bench-probe``): each tile's
+       root gate enable must be high two cycles after every beat on its
+       port. All 12 runs pass, with 1,494 marker-only beats on a closed gate
+       (run bench-probe-1). With the wake on ``pt_valid`` alone
+       (``make bench-probe-test``), 8 of the 12 runs fail at a marker-only
+       beat (run bench-probe-test-1)
    * - DR26
      - The input-rate figure adds each batch's span from its first to its last
        accepted point, so a stall before a batch's first point is not counted.

@@ -238,3 +238,91 @@ on node bank 0 (``vds_walk``, the hit-and-unclaimed condition stuck at 1) that
 rewrites rows the walk frees next. With the new cases the runs take about
 three times as long, so the mutant check was not repeated on them in this
 record.
+
+Node bank 0 load and the root gate wake
+---------------------------------------
+
+The ``surface`` run (``+test=surface +seed=12``) drives four back-to-back
+batches of 1,600 points, 200 in each tile, on an 8 by 8 voxel patch of a wall
+at local y 818 with x from 680 to 687. The bank rule ignores z, and these x
+and y bits put every node of levels 1 to 7 and half of those at levels 8 and
+9 into node bank 0, so a point reads that bank 9.01 times on average. The run
+fails if the points read bank 0 fewer than 8.5 times a point, if a batch
+starts only after the walk of the one before has ended, if the points sent
+differ from the accepted counts of the trailers, if the record counts plus
+the drops differ from the accepted points, or if any point is dropped. Every
+record and trailer is also checked against the reference model, as in every
+run. The run prints the input rate from the first to the last accepted point
+of the four batches, gaps included, with no pass bar.
+
+==============  ==========  ======================  =============================
+run             commit      result                  surface batches
+==============  ==========  ======================  =============================
+bench-top-3     84ef615     12 of 12 runs pass      0.8598 points per cycle
+bench-tile-2    84ef615     12 of 12 runs pass      0.8598 points per cycle
+==============  ==========  ======================  =============================
+
+Each batch took 1,709, 1,898, 1,911 and 1,926 cycles for its 1,600 points,
+and 6,400 points were sent, accepted and counted in records with none
+dropped. Each run used ``signoff run CONFIG --only lock,design,bench`` with
+its own output folder. The twelve runs took 20.5 s together in bench-top-3
+and 21.6 s in bench-tile-2, the ``surface`` run 1.3 and 1.4 s of them.
+
+The sign-off bench may not reach inside the design, so the wake of the root
+gate and the use of the node banks are observed in a second build.
+``tb/vds_probe_top.sv`` holds the unchanged testbench and, by hierarchical
+reference into each tile, a wake check and a counter for each node bank.
+``make bench-probe`` (``scripts/bench_probe.sh``) builds it with Verilator
+and runs every run that ``design.json`` names. The wake check fails a run
+when a tile's root gate enable is low two cycles after a beat on the tile's
+port, a point or a marker alone. The script fails on a failed or unfinished
+run, on a missing summary of any probe, and when no marker-only beat of any
+run met a closed gate, since the check would then have proved nothing.
+
+Run bench-probe-1 (commit 84ef615) passes all twelve runs. 1,494 marker-only
+beats met a closed gate, most of them in ``resets_core``, ``resets_apb`` and
+``batches``. The counts of the node banks, summed over the eight tiles, over
+the cycles in which a tile's root gate is open:
+
+==========  ====  ===============  ===================  ==================
+run         bank  busy             context waits        held by the walk
+==========  ====  ===============  ===================  ==================
+workload    0     25,174 (43.1%)   4,775                319
+workload    1     19,814 (33.9%)   2,077                198
+workload    2     18,886 (32.3%)   1,891                189
+workload    3     19,239 (32.9%)   2,174                180
+surface     0     62,964 (93.9%)   337,769              816
+surface     1     6,295 (9.4%)     247                  21
+surface     2     2,476 (3.7%)     0                    0
+surface     3     7,939 (11.8%)    445                  21
+==========  ====  ===============  ===================  ==================
+
+A context wait is a cycle in which a context asks for the bank and is not
+granted. The last column counts cycles in which a context asked and the walk
+had the bank. In the ``surface`` run bank 0 is busy in almost every open
+cycle, and the contexts queue on it.
+
+``make bench-probe-test`` copies the RTL to ``build/tests/bench_probe``,
+drops ``pt_last`` from the wake flop's input in the copy of
+``rtl/vds_tile.v`` and runs the probe build on the copy. It passes only when
+the probe build fails, at least one run fails at the wake check of a
+marker-only beat, and no run fails otherwise. In run bench-probe-test-1
+(commit 84ef615) eight of the twelve runs fail, for example::
+
+    test=batches,seed=9: FAIL BENCH FAIL wake: tile 2 root gate enable low two cycles after a marker-only beat (3198000 ps)
+    test=tree_model,seed=11: FAIL BENCH FAIL wake: tile 0 root gate enable low two cycles after a marker-only beat (1010000 ps)
+
+The ``workload``, ``idle``, ``backpressure`` and ``surface`` runs pass on
+the copy, because none of them gives a marker-only beat to a tile whose gate
+is closed.
+
+In run surface-octant0, a local copy of the testbench (not kept) moved the
+patch to local x 0 to 7 and y 0, where x and y are 0 at every bit above bit
+2, as on a plane through octant 0 of every level. Its points read node bank
+0 2.51 times on average, and at seeds 12 and 13 every batch took 1,600
+cycles, 1.0000 points per cycle.
+
+Not run with these changes: the mutant, coverage and gate-level checks of
+either level. The probe build is not part of ``make ci`` or of sign-off. It
+took 10 to 20 minutes to build at two to four threads on the shared machine,
+and its runs take seconds.

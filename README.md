@@ -39,7 +39,7 @@ estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, points per cycle | at least 1.0 | 1.0000 (also 1.0000 with 4 contexts) | bench `workload`, commit c8bd984; runs/input_rate.rst |
-| testbench runs | all pass | 11 of 11 at both levels | both levels' `signoff run` (bench) |
+| testbench runs | all pass | 12 of 12 at both levels | bench-top-3 and bench-tile-2, `signoff run --only lock,design,bench` at commit 84ef615 (runs/bench_checks.rst) |
 | mutants caught, top (all, control) | at least 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | commit 0eb9f46; top mutant check passes at this commit |
 | mutants caught, tile (all, control) | at least 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | commit 0eb9f46; tile mutant check passes |
 | RTL coverage (lines, branches) | at least 90% each | tile 100%, 99.70%; top 100%, 99.79% | `signoff run` coverage |
@@ -72,7 +72,9 @@ levels; the constraints of both modes; the flow of both levels to GDS with
 the tile's routed views, one corner a session, and the tile's ECO stage;
 the top's crossing, structure and inserted-scan entries; the own checks for
 scan shift, the four-state reset run, SLVT share, clock skew and insertion
-delay, the spare-cell count, flat timing, idle power and the RTL freeze.
+delay, the spare-cell count, flat timing, idle power and the RTL freeze;
+the probe build of the testbench, which holds the root gate's wake to two
+cycles in every run.
 
 Open, each listed in `signoff/pending` where a check judges it:
 
@@ -95,8 +97,8 @@ Open, each listed in `signoff/pending` where a check judges it:
   project row.
 - The input rate holds one point per cycle for batches whose walk fits in the
   next batch's stream time. Short batches fall to 0.43 points per cycle
-  (bench `batches`), and a batch on a plane through octant 0 can load node
-  bank 0 beyond its cycles (specification, Throughput).
+  (bench `batches`), and a wall whose nodes fall in node bank 0 gives 0.86
+  (bench `surface`; specification, Throughput).
 - Revision A1 is not built.
 - CI takes well over its 20-minute aim: `.ci/run` from a fresh clone took
   about 40 minutes, most of it in the mutant runs of the two levels.
@@ -123,6 +125,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make flat-timing` | flat timing of both routed levels in OpenSTA at each corner and mode, beside each level timed alone |
 | `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT |
 | `make rtl-freeze` | the RTL of both levels against the manifest written at freeze |
+| `make bench-probe` | every testbench run with probes in the tiles: the root gate's wake after each beat and the load of each node bank |
 | `make checks-test` | the failing-input tests of these checks |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
