@@ -268,6 +268,18 @@ dropped. Each run used ``signoff run CONFIG --only lock,design,bench`` with
 its own output folder. The twelve runs took 20.5 s together in bench-top-3
 and 21.6 s in bench-tile-2, the ``surface`` run 1.3 and 1.4 s of them.
 
+The five checks of the run were each seen to fail once, in run
+surface-spoil, a local build of a copy of the testbench (not kept) that took
+a plusarg to spoil one case: the wall moved to local y 0, a wait for each
+trailer before the next batch, and one point added to the sent count, to the
+record counts and to the drops (with one taken from the records)::
+
+    BENCH FAIL the wall reads node bank 0 only 28837 times for 6400 points (test surface, seed 12, cycle 514, 642000 ps)
+    BENCH FAIL surface batch 1 started after the walk of the one before had ended (test surface, seed 12, cycle 10209, 12761000 ps)
+    BENCH FAIL 6401 points sent but 6400 accepted (test surface, seed 12, cycle 8658, 10823000 ps)
+    BENCH FAIL 6401 points in records and 0 dropped, 6400 accepted (test surface, seed 12, cycle 8658, 10823000 ps)
+    BENCH FAIL 1 points dropped from batches that fit every tile (test surface, seed 12, cycle 8658, 10823000 ps)
+
 The sign-off bench may not reach inside the design, so the wake of the root
 gate and the use of the node banks are observed in a second build.
 ``tb/vds_probe_top.sv`` holds the unchanged testbench and, by hierarchical

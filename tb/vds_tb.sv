@@ -1526,8 +1526,8 @@ module vds_tb;
   // selects on, so z never moves a node between banks. On a wall at local y 818 with x from 680 to 687,
   // x + 2y at bits 9 to 3 is 3, 2, 1, 0, 3, 2, 1, which puts the node of every level from 1 to 7 in bank 0,
   // and bits 2 and 1 put half of the level-8 and level-9 nodes there. With the root, a point reads bank 0
-  // nine times in ten. A plane through octant 0 of every level reads it three times in ten (levels 0, 4
-  // and 8), close to the even share of 2.5.
+  // nine times in ten. A plane through octant 0 of every level reads it only at the root and at levels 4
+  // and 8, close to the even share of 2.5 in ten.
   task automatic test_surface();
     localparam int WALL_X = 680;
     localparam int WALL_Y = 818;
