@@ -296,13 +296,15 @@ The bank budget is a second limit. The walk comes first at every bank, and
 the rule ``(L + c) mod 4`` takes a node's bank from its level and the x and y
 bits of its octant, never from z. On a surface whose x and y bits give
 ``x + 2y = (4 - L) mod 4`` at the bit that selects the level-``L`` node, for
-``L`` from 1 to 7, every node of those levels is in node bank 0, and a point
-reads that bank nine times in ten against an even share of 2.5. The
+``L`` from 1 to 7, every node of those levels is in node bank 0. With y bits
+2 and 1 set as well, half of the level-8 and level-9 nodes join them, and a
+point reads that bank nine times in ten against an even share of 2.5. The
 insertion's reads, drains and link reads and the walk's reads and link writes
 then exceed the bank's cycles and stop the stream. Four back-to-back batches
 of 1,600 points on such a wall (an 8 by 8 voxel patch at local y 818 in every
-tile) reach 0.8598 points per cycle, with node bank 0 busy in 94% of the
-tiles' open cycles (run ``+test=surface +seed=12``). A plane through octant 0
+tile) reach 0.8598 points per cycle (run ``+test=surface +seed=12``), and the
+probe build of the same run (``make bench-probe``) finds node bank 0 busy in
+94% of the tiles' open cycles. A plane through octant 0
 of every level puts only the root and the level-4 and level-8 nodes into
 bank 0, and a probe of the same run on such a plane kept one point per cycle.
 
