@@ -93,9 +93,11 @@ VDS_TOP_CTS_IN = $(VDS_TOP)/stamps/place.sha256 \
 VDS_TOP_GRT_IN = $(VDS_TOP)/stamps/cts.sha256 $(addprefix $(VDS_SCRIPTS)/,top_grt_prepare.tcl top_grt_shift_hold.tcl top_shift_pins.tcl)
 VDS_TOP_ROUTE_IN = $(VDS_TOP)/stamps/grt.sha256
 VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl $(VDS_SCRIPTS)/top_report.tcl
+VDS_TOP_ECO_IN = $(VDS_TOP)/stamps/final.sha256 \
+  $(addprefix $(VDS_SCRIPTS)/,top_eco.tcl top_corridor.tcl top_fences.tcl top_shift_pins.tcl top_layer_rc.tcl top_report.tcl layout_image.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-grt tile-route tile-final tile-eco tile-views \
-  top-synth top-place top-cts top-grt top-route top-final floorplan-check spare-check spare-check-placed spare-eco-test early early-tile early-top \
+  top-synth top-place top-cts top-grt top-route top-final top-eco floorplan-check spare-check spare-check-placed spare-eco-test early early-tile early-top \
   vds-flow-force
 
 tile-synth: $(VDS_TILE)/stamps/synth.done
@@ -114,6 +116,7 @@ top-cts: $(VDS_TOP)/stamps/cts.done
 top-grt: $(VDS_TOP)/stamps/grt.done
 top-route: $(VDS_TOP)/stamps/route.done
 top-final: $(VDS_TOP)/stamps/final.done
+top-eco: $(VDS_TOP)/stamps/eco.done
 
 vds-flow-force:
 
@@ -149,6 +152,8 @@ $(VDS_TOP)/stamps/route.sha256: vds-flow-force $(VDS_TOP)/stamps/grt.sha256
 	$(call vds_sums,$(VDS_TOP_ROUTE_IN),threads $(VDS_ROUTE_THREADS))
 $(VDS_TOP)/stamps/final.sha256: vds-flow-force $(VDS_TOP)/stamps/route.sha256
 	$(call vds_sums,$(VDS_TOP_FINAL_IN),GDS_ALLOW_EMPTY $(VDS_TOP_GDS_EMPTY))
+$(VDS_TOP)/stamps/eco.sha256: vds-flow-force $(VDS_TOP)/stamps/final.sha256
+	$(call vds_sums,$(VDS_TOP_ECO_IN),threads $(VDS_ROUTE_THREADS) $(VDS_TOP_ECO_SETTINGS))
 
 # tile
 $(VDS_TILE)/stamps/synth.done: $(VDS_TILE)/stamps/synth.sha256
@@ -294,6 +299,29 @@ $(VDS_TOP)/stamps/final.done: $(VDS_TOP)/stamps/final.sha256 | $(VDS_TOP)/stamps
 	$(vds_top_orfs) GDS_ALLOW_EMPTY='$(VDS_TOP_GDS_EMPTY)' do-gds
 	$(call vds_top_report,top_report.tcl,final,6_final,6_final,extracted)
 	$(call vds_top_image,6_final,route)
+	touch $@
+
+# ECO round on the routed top, written as the flow variant eco like the
+# tile's: corridor repeaters for the long nets with slew misses, hold repair
+# on the extracted parasitics, and the clock edits of top_eco.tcl. Its
+# 6_1_fill.odb goes through the stock final report and GDS steps.
+VDS_TOP_ECO := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/eco
+VDS_TOP_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_CORRIDOR_STEP=80 VDS_CORRIDOR_BIN=30 VDS_CORRIDOR_FANOUT=24 \
+  VDS_CORRIDOR_TRUNK_CELL=BUFx8_ASAP7_75t_L VDS_CORRIDOR_LEAF_CELL=BUFx4_ASAP7_75t_L VDS_CORRIDOR_GAP=120 \
+  VDS_CORRIDOR_SLEW=250 VDS_CORRIDOR_MAX_SINKS=8 VDS_CORRIDOR_ROOT_FANOUT=4 VDS_CORRIDOR_LANES=8 VDS_ECO_CLOCK_SLEW=58 VDS_ECO_CLOCK_REACH=40 VDS_ECO_CLOCK_CELL=BUFx12_ASAP7_75t_L VDS_LEGAL_REACH='100 100'
+vds_top_eco = $(vds_top_orfs) FLOW_VARIANT=eco
+
+$(VDS_TOP)/stamps/eco.done: $(VDS_TOP)/stamps/eco.sha256 | $(VDS_TOP)/stamps/final.done
+	rm -rf $(VDS_TOP_ECO)
+	$(vds_top_eco) NUM_CORES=$(VDS_ROUTE_THREADS) run RUN_SCRIPT=$(VDS_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  VDS_ECO_SOURCE=$(VDS_TOP_RESULTS) $(VDS_TOP_ECO_SETTINGS)
+	$(vds_top_eco) do-6_report
+	cp $(VDS_TOP_ECO)/6_1_fill.sdc $(VDS_TOP_ECO)/6_final.sdc
+	$(vds_top_eco) GDS_ALLOW_EMPTY='$(VDS_TOP_GDS_EMPTY)' do-gds
+	$(vds_top_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/top_report.tcl RUN_LOG_NAME_STEM=eco_report \
+	  VDS_REPORT_DB=6_final.odb VDS_REPORT_SDC=6_final.sdc VDS_REPORT_PARASITICS=extracted > $(VDS_TOP)/eco_report.txt
+	QT_QPA_PLATFORM=offscreen VDS_IMAGE_DB=$(VDS_TOP_ECO)/6_final.odb VDS_IMAGE=$(VDS_TOP)/vds_top_eco.png \
+	  VDS_IMAGE_RESOLUTION=0.2 openroad -no_init -threads $(VDS_THREADS) -exit $(VDS_SCRIPTS)/layout_image.tcl
 	touch $@
 
 # checks

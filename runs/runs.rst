@@ -210,6 +210,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - 5,770
      - :doc:`top_route`
+   * - top-eco-1
+     - vds_top
+     - ECO round on top-route-7 to GDS (not taken)
+     - -262.5
+     - -5,737
+     - -24.1
+     - 0
+     - 1,608
+     - 5,833
+     - :doc:`top_eco`
+   * - top-eco-2-grt
+     - vds_top
+     - ECO trial to the incremental global route, global-route parasitics
+     - +113.9
+     - 0
+     - -117.4 (estimate, not trusted for hold)
+     - no report
+     - not routed
+     - 
+     - :doc:`top_eco`
    * - flat-nospef-1
      - flat, both levels
      - stopped: no tile SPEF (tile not routed)

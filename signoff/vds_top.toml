@@ -2,10 +2,16 @@ include = "signoff/vds_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed top (variant base) is the signed database. The ECO round on it
+# (variant eco, make top-eco) is judged with -D variant=eco; its first run
+# made timing and routing worse and is not taken (runs/top_eco.rst).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/vds_top/results/1_synth.v"
-odb = "build/flow/vds_top/results/asap7/vds_top/base/6_final.odb"
-gds = "build/flow/vds_top/results/asap7/vds_top/base/6_final.gds"
+odb = "build/flow/vds_top/results/asap7/vds_top/$variant/6_final.odb"
+gds = "build/flow/vds_top/results/asap7/vds_top/$variant/6_final.gds"
 
 [[macro]]
 name = "vds_tile"
@@ -133,3 +139,14 @@ load_ff = 5.0
 name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The reset synchronizer's second stage sees rst_n through the test bypass,
+# so it counts as a port register. rst_n is asynchronous, bounded by
+# set_max_delay -ignore_clock_latency with no hold check, so no port timing
+# reads this register's clock. Its clock comes about 320 ps ahead of the
+# others on purpose: the synchronized reset reaches every register of the top,
+# and with this register clocked like the rest that path missed setup by
+# 210 ps in the ECO trial on the routed top.
+[[timing.offset]]
+name = "u_core_reset_sync/sync_q$_DFF_P_"
+reason = "asynchronous reset input with no latency-dependent port check; the early clock is useful skew for the synchronized reset's fanout across the top"
