@@ -19,7 +19,7 @@ VDS_FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,flat-timin
 .PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top \
   clock-tree clock-tree-tile clock-tree-top \
   flat-timing flat-timing-slow flat-timing-fast $(VDS_FLAT_RUNS) \
-  idle-power-tile idle-power-top rtl-freeze rtl-freeze-test \
+  idle-power-tile idle-power-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
   checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test
 
 scan-sim-tile:
@@ -80,15 +80,16 @@ clock-tree-top:
 # one set of extraction rules, so the top's one SPEF serves both corners.
 VDS_FLAT_TOP_NETLIST ?= $(VDS_TOP_RESULTS)/6_final.v
 VDS_FLAT_TOP_SPEF ?= $(VDS_TOP_RESULTS)/6_final.spef
-VDS_FLAT_TILE_NETLIST ?= $(VDS_TILE_VIEWS)/vds_tile.v
+VDS_FLAT_TILE_VIEWS ?= $(VDS_TILE_VIEWS)
+VDS_FLAT_TILE_NETLIST ?= $(VDS_FLAT_TILE_VIEWS)/vds_tile.v
 VDS_FLAT_TILE_SPEF ?=
 VDS_FLAT_TILE_ESTIMATE ?=
 VDS_FLAT_LIBERTY_slow := SLOW_LIB_FILES
 VDS_FLAT_LIBERTY_fast := FAST_LIB_FILES
 vds_flat_env = VDS_FLAT_LIBERTY="$$($(call vds_orfs,vds_tile) print-$(VDS_FLAT_LIBERTY_$(1)) | sed -n 's/^$(VDS_FLAT_LIBERTY_$(1)): //p')" \
   VDS_FLAT_TOP_NETLIST=$(VDS_FLAT_TOP_NETLIST) VDS_FLAT_TOP_SPEF=$(VDS_FLAT_TOP_SPEF) \
-  VDS_FLAT_TILE_NETLIST=$(VDS_FLAT_TILE_NETLIST) VDS_FLAT_TILE_SPEF=$(or $(VDS_FLAT_TILE_SPEF),$(VDS_TILE_VIEWS)/vds_tile_$(1).spef) \
-  VDS_FLAT_TILE_VIEW=$(VDS_TILE_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE='$(VDS_FLAT_TILE_ESTIMATE)'
+  VDS_FLAT_TILE_NETLIST=$(VDS_FLAT_TILE_NETLIST) VDS_FLAT_TILE_SPEF=$(or $(VDS_FLAT_TILE_SPEF),$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).spef) \
+  VDS_FLAT_TILE_VIEW=$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE='$(VDS_FLAT_TILE_ESTIMATE)'
 
 flat-timing: flat-timing-slow flat-timing-fast
 flat-timing-slow: flat-timing-slow-func flat-timing-slow-shift
@@ -121,8 +122,16 @@ idle-power-top:
 rtl-freeze:
 	bash $(VDS_ROOT_DIR)/scripts/rtl_freeze.sh $(VDS_ROOT_DIR) $(VDS_ROOT_DIR)/signoff/rtl_freeze.sha256
 
+# The testbench's runs with probes inside the tiles: the root gate's wake
+# after every beat and the contention of each node bank.
+bench-probe:
+	bash $(VDS_ROOT_DIR)/scripts/bench_probe.sh $(VDS_CHECK_OUT)/bench_probe
+
 # failing-input tests of the checks above
-checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test
+checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test \
+  bench-probe-test
+bench-probe-test:
+	bash $(VDS_ROOT_DIR)/tests/bench_probe/run.sh
 rtl-freeze-test:
 	bash $(VDS_ROOT_DIR)/tests/rtl_freeze/run.sh
 scan-sim-test:
