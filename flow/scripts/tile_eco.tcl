@@ -90,7 +90,7 @@ utl::report "[llength $locked] cells held in place"
 # it, which left one INVx1 in node bank 3's arbiter driving 92 loads at
 # 1.0 ns after every round. The net keeps its extracted parasitics, so its
 # slew here is the routed one.
-proc upsized_master {master} {
+proc upsized_master {master factor} {
   set pattern {^(.+?x)([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$}
   if {![regexp $pattern [$master getName] -> base size fraction suffix flavour]} {
     return NULL
@@ -101,7 +101,7 @@ proc upsized_master {master} {
     foreach candidate [$lib getMasters] {
       if {![regexp $pattern [$candidate getName] -> other_base other_size other_fraction other_suffix other_flavour]} continue
       if {$other_base ne $base || $other_flavour ne $flavour || $other_fraction ne ""} continue
-      if {$other_size >= 3 * $size && ($best eq "NULL" || $other_size < $best_size)} {
+      if {$other_size >= $factor * $size && ($best eq "NULL" || $other_size < $best_size)} {
         set best $candidate
         set best_size $other_size
       }
@@ -119,7 +119,9 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
   set slew [get_property $pin slew_max]
   if {$slew < $limit} continue
-  set bigger [upsized_master [$inst getMaster]]
+  # drive scaled to bring the slew to 80% of the limit; three times the
+  # drive left the arbiter's INVx1 at 442 ps (run tile-eco-3)
+  set bigger [upsized_master [$inst getMaster] [expr {$slew / (0.8 * $::env(VDS_ECO_SLEW_LIMIT))}]]
   if {$bigger eq "NULL"} {
     utl::warn FLW 987 [format "%s (%s) drives %.0f ps and has no larger size" [$inst getName] [[$inst getMaster] getName] $slew]
     continue
