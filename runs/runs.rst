@@ -140,6 +140,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 4 (M4 spacing at leaf bank edges)
      - 14,524 with memories
      - :doc:`tile_eco`
+   * - tile-route-3
+     - vds_tile
+     - detailed route, GDS; leaf banks one M4 pitch lower (separate build)
+     - -80.7
+     - -10,137
+     - -18.5
+     - 0
+     - 0
+     - 14,455 with memories
+     - :doc:`tile_eco`
+   * - tile-eco-3
+     - vds_tile
+     - ECO on the tile-route-3 database, GDS and views (separate build)
+     - -43.4
+     - -3,088
+     - +9.6
+     - 
+     - 0
+     - 14,556 with memories
+     - :doc:`tile_eco`
    * - top-route-1
      - vds_top
      - detailed placement, spine 34.0 um, APB and merge fenced

@@ -125,7 +125,8 @@ obstruction (``bbox = (17.2360, 75.8400) - (17.2600, 75.8880) on Layer M4``),
 so no route of the net can remove it, as tile-eco-1 showed. The fix belongs
 to the floorplan: the leaf banks must stand at least one M4 pitch (48 nm)
 lower, which moves every cell and wire and needs the flow from the floorplan
-on. It has not been made.
+on. ``tile_macros.tcl`` now places each leaf bank at least one M4 pitch
+below its node bank, on the pitch; run tile-route-3 below took it.
 
 Not checked
 -----------
@@ -136,3 +137,45 @@ not rerun after the 828 new cells. The project's own checks (scan shift,
 SLVT share, clock arrivals, spare cells) were not rerun either, and the hold
 buffers on the shift paths are not yet covered by a scan shift simulation.
 The DRC deck ran on 41 of the die's 204 windows, as sign-off draws them.
+
+Runs tile-route-3 and tile-eco-3
+--------------------------------
+
+The tile flow ran again from synthesis (``make tile-views`` in a separate
+build, same RTL) with two changes: the leaf banks one M4 pitch lower, and an
+ECO step that upsizes, after legalization, any driver still over 90% of the
+0.32 ns slew limit on its extracted parasitics. Detailed routing of
+tile-route-3 took 58 minutes at 8 threads and ended with no violation; the
+ECO round found no memory pin within the wide-metal spacing of another
+memory, and its router ended with no violation either.
+
+==========================  ================  ================
+figure                      tile-route-3      tile-eco-3
+==========================  ================  ================
+setup WNS, SS, extracted    -80.7 ps          -43.4 ps (215
+                            (TNS -10.1 ns)    endpoints, TNS
+                                              -3.09 ns)
+hold WNS, FF, extracted     -18.5 ps          +9.6 ps
+router violations           0                 0
+slew, SS (sign-off)         not run           100 pins, worst
+                                              0.442 ns
+design area (um2)           14,455            14,556
+==========================  ================  ================
+
+The round resized 52 cells for setup (6 up, 46 to a faster Vt), added 16
+slew buffers and 1,361 hold buffers on 947 endpoints, and upsized one
+driver: the arbiter's ``g_node_bank[3].u_arb/_0628_`` from INVx1 to INVx3,
+which took its loads from 1.0 ns to 0.442 ns, still over the limit. The
+round now scales the new drive to the slew (80% of the limit), which has not
+run. Setup before routing read +0.15 ps on the extraction with the new nets
+bare; the extracted result is 43 ps worse, most of it on node bank 0's read
+data into the write-back table, as in tile-route-2.
+
+``signoff run signoff/vds_tile.toml --record`` on tile-eco-3 (separate build,
+commit 0dc3363): see the sign-off table in the README and
+``runs/signoff.csv``. The routing check passes; the verdict counts the old
+routing row of ``signoff/pending`` as a failure, since nothing failed under
+it any more, and the row is removed.
+
+The layout is in ``runs/vds_tile_eco3.png``. The top was not rebuilt on
+these views: run top-route-7 and its sign-off use the views of tile-route-2.

@@ -23,12 +23,12 @@ The figures below come from the commit that carries this README unless a run
 names another. The RTL is frozen at the RTL of commit 03e30f5
 (runs/rtl_freeze.rst, `make rtl-freeze`).
 
-- Tile: routed to GDS in run tile-route-2, with its hand-off views. The ECO
-  stage (`make tile-eco`, run tile-eco-1) takes its setup from -54.0 to
-  -4.1 ps and its hold from -5.5 to +9.5 ps, but the main build has not
-  been rebuilt through it yet, so the tile's sign-off run and the top both
-  use the tile-route-2 database (`signoff run signoff/vds_tile.toml -D
-  variant=base`).
+- Tile: the committed flow (leaf banks one M4 pitch below the node banks,
+  and the ECO round of `make tile-eco`) took the tile to GDS and views in
+  runs tile-route-3 and tile-eco-3, in a separate build: no router
+  violation, hold met, setup -43.4 ps and 100 slew pins on one arbiter net.
+  The main build still holds tile-route-2, the older floorplan, whose views
+  the top uses.
 - Top: routed to GDS in run top-route-7 on the routed tile's views, with the
   tile clock pins balanced to the tile's insertion delay of 431 ps, no router
   violation and the tile's layout merged into its GDS.
@@ -45,10 +45,10 @@ estimate.
 | RTL coverage (lines, branches) | at least 90% each | tile 100%, 99.70%; top 100%, 99.79% | `signoff run` coverage |
 | tile cells (without buffers and ties) | about 26,000 | 36,259 | tile-route-1 |
 | top logic cells (without buffers and ties) | about 15,000 | 27,343 | top-route-7 |
-| tile setup WNS, SS, extracted | 0 | -54.0 ps on the signed database; -4.1 ps after the ECO (7 endpoints, TNS -19.5 ps) | tile-route-2; tile-eco-1 (runs/tile_eco.rst) |
-| tile hold WNS, FF, extracted | 0 | -5.5 ps; +9.5 ps after the ECO | tile-route-2; tile-eco-1 |
-| tile detailed route | no violation | 4 (M4 spacing between each node bank's rd_out[0] pin and the leaf bank below, a floorplan fault) | tile-route-2, tile-eco-1 |
-| tile slew | Liberty and SDC limits | 111 pins over at SS; 93 after the ECO, worst 1.09 ns, all but one on one net in `g_node_bank[3].u_arb` | tile-route-2, tile-eco-1 |
+| tile setup WNS, SS, extracted | 0 | -43.4 ps (215 endpoints, TNS -3.09 ns); -80.7 ps before the ECO. Older floorplan: -54.0 ps, -4.1 ps after its ECO | tile-eco-3, tile-route-3; tile-route-2, tile-eco-1 (runs/tile_eco.rst) |
+| tile hold WNS, FF, extracted | 0 | +9.6 ps (-18.5 before the ECO); older floorplan -5.5 ps, +9.5 after its ECO | tile-eco-3; tile-route-2, tile-eco-1 |
+| tile detailed route | no violation | 0 with the leaf banks one M4 pitch lower; 4 M4 spacings on the older floorplan | tile-route-3, tile-eco-3; tile-route-2 |
+| tile slew | Liberty and SDC limits | 100 pins over at SS, worst 0.442 ns, on one arbiter net in `g_node_bank[3].u_arb` whose driver the ECO upsized from INVx1 to INVx3 (1.09 ns before) | tile-eco-3 (sign-off) |
 | top setup / hold WNS, extracted | 0 | setup -211.1 ps on two snapshot crossings into the APB registers (every core_clk path meets); hold -19.4 ps at FF between spine voxel stages | top-route-7 (runs/top_route.rst) |
 | top ECO round | all of the above met | first run not taken: crossings mended (+286.7 ps) but setup -262.5 ps, hold -24.1 ps and 1,608 router violations at the spine's east end; second run, revised, judged at global route: setup +113.9 ps, no slew miss | top-eco-1, top-eco-2-grt (runs/top_eco.rst) |
 | top slew | Liberty and SDC limits | 352 pins over at SS, worst 5.69 ns on clock gates' SE pins, which the unbuffered `test_mode` port drives | top-route-7, top `signoff run` |
@@ -89,10 +89,10 @@ Open, each listed in `signoff/pending` where a check judges it:
   crossings but was not taken, and its revised run is below. The reset
   synchronizer's early clock is deliberate (useful skew for the reset's
   fanout) and listed under `[[timing.offset]]`.
-- The tile's ECO database (tile-eco-1) has not been rebuilt in the main
-  build, so the views, the top and the sign-off run still use tile-route-2.
-  93 slew misses stay on one net in node bank 3's arbiter. The four M4
-  spacing violations need the leaf banks one M4 pitch lower in the floorplan.
+- Tile (tile-eco-3): setup -43.4 ps on node bank 0's read data into the
+  write-back table, and 100 slew misses on one arbiter net; the ECO now
+  scales an upsized driver to its slew, not yet run. The top is not yet
+  rebuilt on the views of tile-eco-3.
 - Both levels are above their planned cell counts (tile 36,259 against about
   26,000, top 27,343 against about 15,000). The locked planned sizes (52,000
   and 30,000) are twice the requirements' figures, which is listed as a
