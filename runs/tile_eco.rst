@@ -177,5 +177,10 @@ commit 0dc3363): see the sign-off table in the README and
 routing row of ``signoff/pending`` as a failure, since nothing failed under
 it any more, and the row is removed.
 
+The project's scan shift simulation on the tile-eco-3 database passes: 4
+chains of 1,331 to 1,335 flops, 5,331 of 5,331 scan-capable flops on chains
+(``make scan-sim-tile`` with ``VDS_CHECK_TILE_DB`` set to it). Its SLVT share
+is 0.3% (117 of 46,355 cells, ``make slvt-share-tile``).
+
 The layout is in ``runs/vds_tile_eco3.png``. The top was not rebuilt on
 these views: run top-route-7 and its sign-off use the views of tile-route-2.

@@ -53,16 +53,16 @@ estimate.
 | top ECO round | all of the above met | first run not taken: crossings mended (+286.7 ps) but setup -262.5 ps, hold -24.1 ps and 1,608 router violations at the spine's east end; second run, revised, judged at global route: setup +113.9 ps, no slew miss | top-eco-1, top-eco-2-grt (runs/top_eco.rst) |
 | top slew | Liberty and SDC limits | 352 pins over at SS, worst 5.69 ns on clock gates' SE pins, which the unbuffered `test_mode` port drives | top-route-7, top `signoff run` |
 | top detailed route | no violation | 0 | top-route-7 |
-| SLVT share | at most 32% per level | tile 0.1%, top 0.6% (routed) | tile-route-2, top-route-7 |
+| SLVT share | at most 32% per level | tile 0.3% (0.1% on tile-route-2), top 0.6% (routed) | tile-eco-3, top-route-7 |
 | four-state reset run | no unknown control output | none | checks-trial-2 |
 | idle standard-cell power, clocks running | at most 15% of full load | 6.98% for the block (top cells and eight tiles, 6.54 of 93.67 mW; top cells alone 36.0%), TT, tile after its clock tree, estimate | idle-power-top-1 (`make idle-power-top`) |
-| tile scan shift simulation | every chain | 4 of 4 chains on the routed tile | tile-route-2 |
+| tile scan shift simulation | every chain, every scan-capable flop on one | 4 of 4 chains, 5,331 of 5,331 flops on chains | tile-eco-3 (also tile-route-2) |
 | top scan shift simulation | every chain | 17 of 17 chains (565 to 2,985 flops) on the routed top | top-route-7 |
 | tile spare cells | 2% of cell area, flops on chains | 2.52%, 117 of 117 spare flops on chains | tile-route-2, spares-place-1; runs/spares.rst |
 | tile clock arrivals, SS | every sink timed | registers 453.0 to 520.6 ps (spread 67.5), memories spread 34.4 | tile-route-2 |
 | flat timing, both levels, each corner and mode | setup and hold WNS at least 0 | shift passes at both corners; functional fails: setup -211.1 ps slow, hold -19.4 ps fast (the top's own paths), tile -54.0 ps inside; across the tile edge hold +52.8 ps slow, +15.5 ps fast | flat-routed-1 (runs/flat_timing.rst) |
 | RTL freeze | declared | RTL of commit 03e30f5, 25 files in `signoff/rtl_freeze.sha256` | runs/rtl_freeze.rst |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN on the tile-route-2 database: 24 checks pass; routing, slack and electrical are open rows; figures in runs/signoff.csv | tile `signoff run -D variant=base --record` at commit 2f04a56 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL on the tile-eco-3 database, only because the pending file still held the routing row under which nothing failed (the row is removed; the routing check passes); 24 checks pass, among them drc, lvs, equiv, crossings, gatesim, mutants and the 12 bench runs; slack and electrical are open rows; figures in runs/signoff.csv | tile `signoff run --record` at commit 0dc3363 (separate build) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the top-route-7 database: 25 checks pass (among them drc, lvs, equiv, crossings, gatesim and mutants); slack, clocks, electrical and levels (the tile is open) are open rows; figures in runs/signoff.csv. With the reset synchronizer listed under `[[timing.offset]]`, its port-skew items pass (`--only clocks`) | top `signoff run --record` started at commit a386fee; clocks rerun at this commit |
 
 Closed: the specification, interface and integration notes; the review
