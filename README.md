@@ -86,7 +86,11 @@ Open, each listed in `signoff/pending` where a check judges it:
   slew), and six spine clock pins see 84.5 ps of slew at TT. The ECO stage
   (`make top-eco`, runs/top_eco.rst) rebuilds the long nets along the spine
   and strips and splits the two clock leaves; its first run mended the
-  crossings but was not taken, and its revised run is below. The reset
+  crossings but was not taken; the revised round met setup with no slew
+  miss on global-route parasitics, and its routed run had not ended at this
+  commit. In both, the router stopped twice with DRT-1231 on hold-buffered
+  scan inputs of `gen_tile[1].gen_stage[1].u_spine_voxel` and restarted,
+  which costs about 35 minutes each time. The reset
   synchronizer's early clock is deliberate (useful skew for the reset's
   fanout) and listed under `[[timing.offset]]`.
 - Tile (tile-eco-3): setup -43.4 ps on node bank 0's read data into the
