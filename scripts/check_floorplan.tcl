@@ -179,8 +179,11 @@ if {$::env(DESIGN_NAME) eq "vds_tile"} {
     figure "column $column" "[describe $node] over [describe $leaf]"
     verdict [expr {[$node getOrient] eq $orient && [$leaf getOrient] eq $orient}] "column $column orientation" \
       "[$node getOrient] [$leaf getOrient], wanted $orient"
-    verdict [expr {[$node_box xMin] == [$leaf_box xMin] && [$node_box yMin] == [$leaf_box yMax]}] \
-      "column $column stacking" "node bank directly over leaf bank"
+    # Abutting banks put the node bank's lowest M4 pin inside the wide-metal
+    # spacing of the leaf bank's obstruction, so one M4 pitch is kept.
+    set gap [expr {[$node_box yMin] - [$leaf_box yMax]}]
+    verdict [expr {[$node_box xMin] == [$leaf_box xMin] && $gap >= $pitch && $gap < 2 * $pitch}] \
+      "column $column stacking" "node bank over leaf bank, [um $gap] um apart (one to two M4 pitches)"
     verdict [expr {[$core yMax] - [$node_box yMax] < $pitch && [$node_box yMin] % $pitch == 0}] \
       "column $column north edge" "[um [expr {[$core yMax] - [$node_box yMax]}]] um below the core, on the M4 pitch"
     if {$previous ne ""} {

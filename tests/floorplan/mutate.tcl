@@ -39,6 +39,24 @@ switch $::env(VDS_MUTATION) {
     $square init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]
     $block setDieArea $square
   }
+  leaf_abutting {
+    # the westernmost leaf bank raised against its node bank, as the
+    # floorplan once had it
+    set node NULL
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram_256x128"
+          && ($node eq "NULL" || [[$inst getBBox] xMin] < [[$node getBBox] xMin])} {
+        set node $inst
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram_256x64" && [[$inst getBBox] xMin] == [[$node getBBox] xMin]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + [[$node getBBox] yMin] - [[$inst getBBox] yMax]}]
+      }
+    }
+  }
   keepout_removed {
     foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
   }

@@ -44,6 +44,7 @@ while read -r mutation expected; do
   rm -f "$out/$mutation.odb"
 done <<'CASES'
 macro_rotated column 0 orientation
+leaf_abutting column 0 stacking
 pin_moved pin sides
 chain_broken scan chains
 keepout_removed macro blockages
