@@ -240,6 +240,16 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 1,608
      - 5,833
      - :doc:`top_eco`
+   * - top-eco-2
+     - vds_top
+     - revised ECO round on top-route-7 to GDS (not taken)
+     - -11.4
+     - -18
+     - -28.1
+     - 0
+     - 1,507
+     - 
+     - :doc:`top_eco`
    * - top-eco-2-grt
      - vds_top
      - ECO trial to the incremental global route, global-route parasitics

@@ -109,3 +109,44 @@ spine end's trouble does not show at this stage). On global-route parasitics
 capacitance miss. Hold read -117.4 ps (TNS -6,905 ps) on quantizer and
 configuration endpoints that the extraction had timed clean; the estimate
 is not trusted for hold, which is judged on the extracted result.
+
+Run top-eco-2
+-------------
+
+The revised round, routed: 2 clock leaves split, 31 hold buffers, 174 trees
+rebuilt with 1,352 repeaters. The router again stopped twice with DRT-1231
+on the same two hold-buffered scan inputs of
+``gen_tile[1].gen_stage[1].u_spine_voxel`` (nets ``net17976`` and
+``net17997``) and ran all 64 passes on the third attempt, ending with 1,507
+violations::
+
+    violation type      count      layer   count
+    Metal Spacing         999      M2        969
+    Short                 297      M1        286
+    Lef58CutSpacingTable  136      V3         82
+    Lef58EolKeepOut        66      M4         54
+    Lef58SpacingEndOfLine   9      M3         42
+
+The extracted report::
+
+    worst slack max -11.4      tns max -17.6
+    worst slack min -28.1      tns min -57.6
+
+- Setup is 200 ps better than top-route-7: the crossings have +353.2 ps, and
+  the worst path is ``u_merge/pick_data[44]`` at -11.4 ps (4 endpoints).
+- Hold misses at the three ``u_steer/bus_tile`` registers of the split
+  clock leaf (-28.1 ps at FF): reading the extraction again over placement
+  estimates did not give the split leaf its routed delay.
+- The violations are nearly all on M1 and M2 at the spine's east end and
+  near x 260 um, where new cells were legalized among nets whose wires the
+  round kept. Lanes and phases moved no violation away from the spine's
+  east end, so the congestion of the corridors was not the cause.
+
+Not taken either. What the next round needs, from these two runs:
+
+- take up the wires of every net that crosses a new or moved cell, not only
+  those of the changed nets;
+- route the two scan-input nets that stop the router (or move their hold
+  buffers) before the first attempt;
+- time the clock split on routed parasitics, or give its registers a hold
+  margin of their own.

@@ -50,7 +50,7 @@ estimate.
 | tile detailed route | no violation | 0 with the leaf banks one M4 pitch lower; 4 M4 spacings on the older floorplan | tile-route-3, tile-eco-3; tile-route-2 |
 | tile slew | Liberty and SDC limits | 100 pins over at SS, worst 0.442 ns, on one arbiter net in `g_node_bank[3].u_arb` whose driver the ECO upsized from INVx1 to INVx3 (1.09 ns before) | tile-eco-3 (sign-off) |
 | top setup / hold WNS, extracted | 0 | setup -211.1 ps on two snapshot crossings into the APB registers (every core_clk path meets); hold -19.4 ps at FF between spine voxel stages | top-route-7 (runs/top_route.rst) |
-| top ECO round | all of the above met | first run not taken: crossings mended (+286.7 ps) but setup -262.5 ps, hold -24.1 ps and 1,608 router violations at the spine's east end; second run, revised, judged at global route: setup +113.9 ps, no slew miss | top-eco-1, top-eco-2-grt (runs/top_eco.rst) |
+| top ECO round | all of the above met | not taken: first run setup -262.5 ps, hold -24.1 ps, 1,608 router violations; revised run setup -11.4 ps (crossings +353.2 ps), hold -28.1 ps, 1,507 router violations on M1 and M2 | top-eco-1, top-eco-2 (runs/top_eco.rst) |
 | top slew | Liberty and SDC limits | 352 pins over at SS, worst 5.69 ns on clock gates' SE pins, which the unbuffered `test_mode` port drives | top-route-7, top `signoff run` |
 | top detailed route | no violation | 0 | top-route-7 |
 | SLVT share | at most 32% per level | tile 0.3% (0.1% on tile-route-2), top 0.6% (routed) | tile-eco-3, top-route-7 |
@@ -86,11 +86,12 @@ Open, each listed in `signoff/pending` where a check judges it:
   slew), and six spine clock pins see 84.5 ps of slew at TT. The ECO stage
   (`make top-eco`, runs/top_eco.rst) rebuilds the long nets along the spine
   and strips and splits the two clock leaves; its first run mended the
-  crossings but was not taken; the revised round met setup with no slew
-  miss on global-route parasitics, and its routed run had not ended at this
-  commit. In both, the router stopped twice with DRT-1231 on hold-buffered
-  scan inputs of `gen_tile[1].gen_stage[1].u_spine_voxel` and restarted,
-  which costs about 35 minutes each time. The reset
+  crossings but was not taken; the revised round (top-eco-2) reached setup
+  -11.4 ps and crossings +353 ps, but hold -28.1 ps at the split clock leaf
+  and 1,507 router violations on M1 and M2, so it is not taken either. In
+  both, the router stopped twice with DRT-1231 on hold-buffered scan inputs
+  of `gen_tile[1].gen_stage[1].u_spine_voxel` and restarted, about 35
+  minutes each time. The reset
   synchronizer's early clock is deliberate (useful skew for the reset's
   fanout) and listed under `[[timing.offset]]`.
 - Tile (tile-eco-3): setup -43.4 ps on node bank 0's read data into the
@@ -107,7 +108,10 @@ Open, each listed in `signoff/pending` where a check judges it:
   (bench `surface`; specification, Throughput).
 - Revision A1 is not built.
 - CI takes well over its 20-minute aim: `.ci/run` from a fresh clone took
-  about 40 minutes, most of it in the mutant runs of the two levels.
+  39 minutes at commit ac61213 and passed, most of it in the mutant runs of
+  the two levels. The later changes to the tile floorplan and its check were
+  run on their own (`make floorplan-check-tile` and `make early-tile` on the
+  placed tile of tile-route-3, both pass), not through `.ci/run`.
 
 ## Using it
 
