@@ -91,9 +91,8 @@ Open, each listed in `signoff/pending` where a check judges it:
   and 1,507 router violations on M1 and M2, so it is not taken either. In
   both, the router stopped twice with DRT-1231 on hold-buffered scan inputs
   of `gen_tile[1].gen_stage[1].u_spine_voxel` and restarted, about 35
-  minutes each time. The reset
-  synchronizer's early clock is deliberate (useful skew for the reset's
-  fanout) and listed under `[[timing.offset]]`.
+  minutes each time. The reset synchronizer's early clock is deliberate
+  (useful skew for the reset's fanout) and listed under `[[timing.offset]]`.
 - Tile (tile-eco-3): setup -43.4 ps on node bank 0's read data into the
   write-back table, and 100 slew misses on one arbiter net; the ECO now
   scales an upsized driver to its slew, not yet run. The top is not yet
