@@ -92,6 +92,13 @@ module vds_node_arb #(
     end
   end
 
+  // Only bank 0 serves the clear. The bank number gates it here rather than
+  // at the instance, since synthesis keeps this module's boundary and would
+  // leave a tied-off port driving the port arbitration.
+  wire clear_active;
+
+  assign clear_active = (BANK == 0) && clear_request;
+
   // fixed classes ahead of and behind the contexts
   wire port_free;
   wire drain_first;
@@ -99,8 +106,8 @@ module vds_node_arb #(
   wire any_context;
   wire context_take;
 
-  assign clear_grant  = !init_write && !walk_ce && clear_request;
-  assign port_free    = !init_write && !walk_ce && !clear_request;
+  assign clear_grant  = !init_write && !walk_ce && clear_active;
+  assign port_free    = !init_write && !walk_ce && !clear_active;
   assign drain_first  = drain_request && drain_urgent;
   assign link_first   = link_request && link_urgent;
   assign any_context  = own != {CONTEXTS{1'b0}};

@@ -68,3 +68,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_input_points_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 192500

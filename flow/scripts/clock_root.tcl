@@ -8,6 +8,13 @@ foreach inst [$block getInsts] {
 if {[llength $root] != 1} { utl::error FLW 951 "expected one root gate '$::env(VDS_ROOT_GATE)', found [llength $root]" }
 set root [lindex $root 0]
 
+# The wrapper's ICGx1 drove the root net of 4,000 registers at 193 ps of
+# slew, and with the slow edge into the first tree buffer it took 160 ps of
+# the tile's 431 ps of insertion. The gate is sized up before it is placed.
+set gate_master [[ord::get_db] findMaster $::env(VDS_ROOT_GATE_CELL)]
+if {$gate_master eq "NULL"} { utl::error FLW 953 "no cell $::env(VDS_ROOT_GATE_CELL) for the root gate" }
+$root swapMaster $gate_master
+
 # The gate stands in the lowest row, at the clock pin's x, on the first free
 # sites. It is fixed before global placement so that the placer pulls its
 # enable register to it rather than pulling the gate into the middle of its

@@ -38,8 +38,18 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
+
+  # The memory's read data start the tile's longest paths (node bank read
+  # into the write-back table), and its inputs had the larger margin, so its
+  # pin joins the net that feeds the leaf buffer, one buffer earlier.
+  for {set level 0} {$level < $::env(VDS_MEMORY_CLOCK_LIFT)} {incr level} {
+    set leaf_input [[$best getFirstOutput] getInst]
+    foreach iterm [$leaf_input getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set best [$iterm getNet] }
+    }
+  }
   $pin connect $best
-  utl::report [format "memory clock %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
+  utl::report [format "memory clock %s on %s, %.1f um from the leaf driver" [$inst getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
 

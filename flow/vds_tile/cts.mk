@@ -2,6 +2,7 @@
 # register leaves after it, and the tree's wires are estimated on M5.
 export PRE_CTS_TCL        = $(VDS_ROOT)/flow/scripts/pre_cts.tcl
 export VDS_DETACHED_CLOCK_MACROS = fakeram_256x128 fakeram_256x64
+export VDS_MEMORY_CLOCK_LIFT = 1
 export CTS_BUF_LIST       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Port budgets count from the built tree, so the stock repair is skipped and

@@ -9,6 +9,7 @@ export POST_RESIZE_TCL    = $(VDS_ROOT)/flow/scripts/place_repair.tcl
 
 # root gate beside the clock pin
 export VDS_ROOT_GATE      = u_gate/u_root_gate/u_icg
+export VDS_ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL = $(VDS_ROOT)/flow/scripts/clock_root.tcl
 
 # spare cells
