@@ -318,6 +318,37 @@ points over 1,600 cycles, so on this workload the contexts are not the limit
 at either count. The requirements' estimate of about 0.5 points per cycle at
 four contexts is not borne out here.
 
+Size
+----
+
+The synthesized tile has 36,109 cells (buffers and ties not counted) at
+``CONTEXTS`` = 8 and 34,329 at ``CONTEXTS`` = 4, so the contexts set little of
+it. Most of the tile is storage in flops beside the memories:
+
+=====================  =======  ==============================================
+unit                   cells    what sets it
+=====================  =======  ==============================================
+write-back table        9,326   node words held until their write, with the
+                                hazard compare against every entry
+walk                    8,999   the walk stack, ten levels of eight child
+                                pointers, each loaded from any of the four
+                                node banks
+input queue             4,336   16 entries of a point with its marker
+contexts                3,350   one point and its descent state per context
+leaf unit               2,663   leaf read, sum and write-back
+output queue            1,675   records waiting for credit
+free lists              1,248   heads and ready queues of eight lists
+divider                   940   four eight-cycle dividers
+node arbiters, steps    3,495   four banks
+=====================  =======  ==============================================
+
+The top's own logic has 27,343 cells, so the block holds about 316,000 cells
+in all (eight tiles and the top). The plan's estimates were about 26,000 cells
+a tile and 15,000 at the top. The counts come from the synthesis of the flow
+at commit 18a9d62 (tile) and of run top-route-7 (top); the count at
+``CONTEXTS`` = 4 is of a copy of the RTL with that default, synthesized the
+same way.
+
 Floorplan
 ---------
 
