@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 LEVELS := vds_tile vds_top
 
-.PHONY: all model bench ci ci-bench ci-flow floorplan-check-tile early-top-synth signoff clean \
+.PHONY: all model bench ci ci-bench ci-flow ci-floorplan ci-early-tile ci-early-top floorplan-check-tile early-top-synth \
+  signoff signoff-tile-flow signoff-rtl-checks signoff-top-flow signoff-tile-run signoff-tile-checks \
+  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1 handoff handoff-a0 handoff-a1 clean \
   $(addprefix bench-,$(LEVELS))
 
 all: ci
@@ -12,13 +14,22 @@ include flow/checks.mk
 model:
 	$(MAKE) -C model
 
+# function checks of each level
+# Each testbench build claims four of the run's cores, so at -j 12 the bench,
+# coverage and mutant builds of a level compile side by side. A build spends
+# about ten minutes and 5.2 GB on one 62 MB C++ file, the testbench's main
+# initial block with all its tasks inlined, which one compiler process takes.
+VDS_BENCH_JOBS ?= 12
+
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 3 --out build/signoff-bench/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(VDS_BENCH_JOBS) --out build/signoff-bench/$*
 
-# The two testbench builds and the tile flow run side by side. The top is
-# judged early on its synthesized netlist, since CI places only the tile.
+# CI
+# The two levels' function checks run beside the tile flow. Every flow call
+# below runs make with -j1, since ORFS runs its do- steps in order only
+# without a job server.
 ci:
 	$(MAKE) rtl-freeze rtl-freeze-test
 	$(MAKE) -j 3 ci-bench ci-flow
@@ -26,9 +37,17 @@ ci:
 ci-bench: $(addprefix bench-,$(LEVELS))
 
 ci-flow:
-	$(MAKE) tile-place
-	$(MAKE) floorplan-check-tile early-tile
-	$(MAKE) early-top-synth VDS_TILE_VIEWS_STAGE=placed
+	$(MAKE) -j1 tile-place
+	$(MAKE) -j 3 ci-floorplan ci-early-tile ci-early-top
+
+# The placed stamp is taken as made (-o) in two of the three, so that only
+# one make at a time rewrites the flow's stamps.
+ci-floorplan:
+	$(MAKE) -j1 -o $(VDS_TILE)/stamps/place.done floorplan-check-tile
+ci-early-tile:
+	$(MAKE) -j1 -o $(VDS_TILE)/stamps/place.done early-tile
+ci-early-top:
+	$(MAKE) -j1 $(call vds_built,$(VDS_TILE)/stamps/place.done) early-top-synth VDS_TILE_VIEWS_STAGE=placed
 
 floorplan-check-tile: $(VDS_TILE)/stamps/place.done
 	$(call vds_check,vds_tile,$(VDS_TILE_RESULTS)/3_place.odb)
@@ -36,14 +55,107 @@ floorplan-check-tile: $(VDS_TILE)/stamps/place.done
 	  VDS_CHECK_RUN="$(call vds_orfs,vds_tile) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_test VDS_CHECK_LIMITS=$(VDS_ROOT_DIR)/signoff/vds_tile.limits.toml $(call vds_outline,vds_tile)" \
 	  bash $(VDS_ROOT_DIR)/tests/floorplan/run.sh
 
+# The top is judged early on its synthesized netlist, since CI places only
+# the tile.
 early-top-synth: $(VDS_TOP)/stamps/synth.done
 	signoff run signoff/vds_top.toml -j $(VDS_THREADS) --early $(VDS_TOP)/results/1_synth.v \
 	  --out build/signoff-early/vds_top
 
+# sign-off run
+# Each step goes through scripts/signoff_step.sh, which keeps its log and
+# status in build/signoff-steps, adds its wall time to build/signoff-times.txt
+# and does not start a step whose needed steps failed. The targets on one
+# line of the recipe run side by side, at most about 14 threads and 40 GB.
+# A dry run (make -n) takes the stages of the groups before as built, as the
+# real run finds them, so that it lists each stage once, and prints each
+# group's commands together.
+VDS_SIGNOFF_JOBS := 4
+VDS_DRY := $(findstring n,$(firstword -$(MAKEFLAGS)))
+vds_step = $(if $(VDS_DRY),$(4),bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh $(1) $(or $(2),-) $(or $(3),-) $(4))
+vds_built = $(if $(VDS_DRY),$(foreach stamp,$(1),-o $(stamp)))
+vds_signoff_run = $(call vds_step,signoff-$(1),$(2),,signoff run signoff/$(1).toml -j $(VDS_SIGNOFF_JOBS) --record --out build/signoff/$(1))
+
+# the top's stage that writes the database its configuration names
+VDS_SIGNOFF_STAGE_base := top-final
+VDS_SIGNOFF_STAGE_eco := top-eco
+VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error no top stage writes variant '$(VDS_VARIANT_vds_top)' of signoff/vds_top.toml))
+
+VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile spare-check-tile idle-power-tile
+VDS_SIGNOFF_TOP_CHECKS := scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
+
+# Revision A1 joins here once its makefiles define its targets: the flow and
+# check targets in the order they run, the names of its sign-off
+# configurations, and its hand-off views (VDS_HANDOFF_a1, as for A0, and
+# handoff-a1 added to the prerequisites of handoff).
+VDS_SIGNOFF_A1_TARGETS :=
+VDS_SIGNOFF_A1_CONFIGS :=
+
+VDS_SIGNOFF_STEPS = tile-flow reset-4state top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) \
+  top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) \
+  $(VDS_SIGNOFF_A1_TARGETS) $(addprefix signoff-,$(VDS_SIGNOFF_A1_CONFIGS))
+
 signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
-	done
+	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh begin
+	-$(MAKE) -j 2 $(if $(VDS_DRY),-O) signoff-tile-flow signoff-rtl-checks
+	-$(MAKE) -j 3 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks
+	-$(MAKE) -j 3 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks
+	-$(MAKE) signoff-a1
+	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh summary $(VDS_SIGNOFF_STEPS)
+
+signoff-tile-flow:
+	@$(call vds_step,tile-flow,,$(VDS_TILE)/stamps,$(MAKE) -j1 tile-views)
+signoff-rtl-checks:
+	@$(call vds_step,reset-4state,,,$(MAKE) -j1 reset-4state)
+
+signoff-top-flow:
+	@$(call vds_step,top-flow,tile-flow,$(VDS_TOP)/stamps,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/views.done) $(VDS_SIGNOFF_TOP_STAGE))
+signoff-tile-run:
+	@$(call vds_signoff_run,vds_tile,tile-flow)
+signoff-tile-checks:
+	@$(foreach check,$(VDS_SIGNOFF_TILE_CHECKS),$(call vds_step,$(check),tile-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
+
+signoff-top-eco:
+	@$(call vds_step,top-eco,top-flow,$(VDS_TOP)/stamps,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/views.done $(VDS_TOP)/stamps/final.done) top-eco)
+signoff-top-run:
+	@$(call vds_signoff_run,vds_top,top-flow)
+signoff-top-checks:
+	@$(call vds_step,floorplan-check,top-flow,,$(MAKE) -j1 -o $(VDS_TILE)/stamps/place.done \
+	  -o $(VDS_TOP)/stamps/place.done floorplan-check)
+	@$(foreach check,$(VDS_SIGNOFF_TOP_CHECKS),$(call vds_step,$(check),top-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
+
+signoff-a1:
+	@$(foreach target,$(VDS_SIGNOFF_A1_TARGETS),$(call vds_step,$(target),,,$(MAKE) -j1 $(target)) &&) true
+	@$(foreach config,$(VDS_SIGNOFF_A1_CONFIGS),$(call vds_signoff_run,$(config)) &&) true
+
+# hand-off views
+# Copied from the final databases, the tile's views and the reports of the
+# last sign-off run. Nothing is rebuilt. Corners go by the flow's names.
+VDS_HANDOFF := $(VDS_ROOT_DIR)/build/handoff
+VDS_SIGNOFF_OUT := $(VDS_ROOT_DIR)/build/signoff
+VDS_CORNER_PAIRS := slow:SS typ:TT fast:FF
+vds_pair = $(word $(2),$(subst :, ,$(1)))
+
+VDS_HANDOFF_a0 = gds/vds_tile.gds=$(VDS_TILE)/views/vds_tile.gds gds/vds_top.gds=$(VDS_FINAL_TOP)/6_final.gds \
+  lef/vds_tile.lef=$(VDS_TILE)/views/vds_tile.lef \
+  $(foreach corner,slow typ fast,lib/vds_tile_$(corner).lib=$(VDS_TILE)/views/vds_tile_$(corner).lib) \
+  netlist/vds_tile.v=$(VDS_TILE)/views/vds_tile.v netlist/vds_top.v=$(VDS_FINAL_TOP)/6_final.v \
+  $(foreach level,$(LEVELS),signoff/$(level).report.json=$(VDS_SIGNOFF_OUT)/$(level)/report.json \
+    $(foreach mode,func shift,sdc/$(level).$(mode).sdc=$(VDS_ROOT_DIR)/flow/sdc/$(level).$(mode).sdc) \
+    $(foreach pair,$(VDS_CORNER_PAIRS),spef/$(level)_$(call vds_pair,$(pair),1).spef=$(VDS_SIGNOFF_OUT)/$(level)/parasitics/$(call vds_pair,$(pair),2).spef \
+      $(foreach mode,func shift,$(foreach check,setup hold,timing/$(level).$(mode).$(call vds_pair,$(pair),1).$(check).rpt=$(VDS_SIGNOFF_OUT)/$(level)/timing/$(mode)/$(call vds_pair,$(pair),2)/$(check).rpt))) \
+    $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).log \
+      ir/$(level).$(rail).voltage.csv=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).voltage.csv)) \
+  $(foreach corner,slow fast,$(foreach mode,func shift,timing/flat.$(mode).$(corner).log=$(VDS_CHECK_OUT)/flat_$(corner)_$(mode)/flat.log))
+VDS_HANDOFF_a1 :=
+
+handoff: handoff-a0
+
+handoff-a0:
+	bash $(VDS_ROOT_DIR)/scripts/handoff.sh $(VDS_HANDOFF)/a0 $(VDS_HANDOFF_a0)
+handoff-a1:
+	bash $(VDS_ROOT_DIR)/scripts/handoff.sh $(VDS_HANDOFF)/a1 $(VDS_HANDOFF_a1)
 
 clean:
 	rm -rf build/*

@@ -7,31 +7,94 @@ macro, joins its two clocks, two resets, two AXI4-Stream interfaces, the APB
 slave, the interrupt and the scan ports, and feeds its power mesh. The
 function of every port and register is given in the interface description.
 
-Views
------
+Hand-off views
+--------------
 
-``make signoff`` builds every view from the repository and the installed
-tools, and writes them under ``build/``. No view is kept in the repository.
+``make signoff`` builds both levels from the repository and judges them, and
+``make handoff`` then copies their views into ``build/handoff/a0`` (revision
+A1 goes to ``build/handoff/a1``). Nothing is rebuilt by the hand-off, and no
+view is kept in the repository. The views of ``vds_top`` are those of the
+database that its sign-off configuration names. The tile's views are those of
+the routed tile after its ECO round, which is also what the top integrates.
 
-==================  ==============================================  ===========================
-view                content                                         corners
-==================  ==============================================  ===========================
-GDS                 ``vds_top`` with the tile layouts merged        
-LEF                 abstract of ``vds_top`` and of ``vds_tile``     
-Liberty             timing model of each level, one session each    slow, fast, typical
-netlist             Verilog of each level after routing             
-SPEF                parasitics of each level                        slow, fast
-SDC                 ``func`` and ``shift`` modes of each level      
-==================  ==============================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
 
-The slow corner is SS at 0.63 V and 100 C, the fast corner FF. The memories
-are ``fakeram_256x128`` and ``fakeram_256x64`` of the ASAP7 kit, which have a
-typical view only. Their timing at SS and FF is that view with a 10% derate,
-so every figure that depends on a memory path is an estimate.
+   * - file
+     - content
+     - corner
+     - mode
+   * - ``gds/LEVEL.gds``
+     - layout of each level
+     -
+     -
+   * - ``lef/vds_tile.lef``
+     - abstract of the tile
+     -
+     -
+   * - ``lib/vds_tile_CORNER.lib``
+     - timing model of the tile
+     - slow, typ, fast
+     - ``func``
+   * - ``netlist/LEVEL.v``
+     - routed netlist of each level
+     -
+     -
+   * - ``spef/LEVEL_CORNER.spef``
+     - parasitics of each level, one file a corner
+     - slow, typ, fast
+     -
+   * - ``sdc/LEVEL.MODE.sdc``
+     - constraints of each level
+     -
+     - ``func``, ``shift``
+   * - ``timing/LEVEL.MODE.CORNER.setup.rpt``, ``.hold.rpt``
+     - worst setup and hold paths of each level alone
+     - slow, typ, fast
+     - ``func``, ``shift``
+   * - ``timing/flat.MODE.CORNER.log``
+     - setup and hold across the hierarchy, beside each level timed alone
+     - slow, fast
+     - ``func``, ``shift``
+   * - ``ir/LEVEL.RAIL.rpt``, ``.voltage.csv``
+     - static IR drop of ``VDD`` and ``VSS``, and the voltage at every node
+     - typ
+     - ``func``
+   * - ``signoff/LEVEL.report.json``
+     - sign-off report of each level, with its verdict and the checksum of
+       every input
+     -
+     -
 
-The Liberty views are written from an SDC without a driving cell, so the
-clock pin's driver is not counted into the arcs. The integrator adds the real
-driver and load of each port.
+The slow corner is SS at 0.63 V and 100 C, the typical corner TT and the fast
+corner FF. The timing reports, the SPEF and the IR reports come from the
+sign-off run, whose extraction has one set of RC rules for ASAP7, so the
+three SPEF files of a level carry the same parasitics. The flat timing comes
+from the project's own flat timing script on the same databases. The tile's
+Liberty views are written one corner a session from its extracted
+parasitics and the ``func`` constraints, with the clock source latency set to
+zero. The clock pin's driver is not counted into their arcs, so the
+integrator adds the real driver and load of each port.
+
+``MANIFEST.txt`` lists every file with its checksum and source, and the
+verdict of each level's sign-off run. The hand-off stops when a file that a
+sign-off run judged (a layout, an abstract, a timing model or an SDC) has
+changed since that run, so that a stage rebuilt later cannot be handed off
+under an earlier verdict.
+
+The memories are ``fakeram_256x128`` and ``fakeram_256x64`` of the ASAP7 kit.
+Their Liberty has one timing view, the typical one, which serves every corner
+with a derate of 10% early and late (5% for every other cell and net). Every
+figure that rests on a memory path is therefore an estimate: the tile's
+timing models, the timing reports and flat timing of both levels, and the
+clock insertion delay of the tile. Their power is the assumed figure given
+under Placement and power, so the power and IR-drop figures are estimates as
+well. The GDS holds the memories as references only, since the kit has no
+layout for them, and the SoC merges their layout.
+
+The flow writes no abstract or timing model of ``vds_top`` yet, so the
+hand-off has neither.
 
 Placement and power
 -------------------

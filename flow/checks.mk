@@ -4,6 +4,22 @@ VDS_CHECK_TILE_DB ?= $(VDS_TILE_RESULTS)/3_place.odb
 VDS_CHECK_TOP_DB ?= $(VDS_TOP_RESULTS)/3_place.odb
 VDS_SLVT_LIMIT := 0.32
 
+# The final databases are those that the sign-off configurations name through
+# their variant. make signoff points the own checks at them.
+vds_variant = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("vars", {}).get("variant", ""))' \
+  $(VDS_ROOT_DIR)/signoff/$(1).toml)
+VDS_VARIANT_vds_tile := $(call vds_variant,vds_tile)
+VDS_VARIANT_vds_top := $(call vds_variant,vds_top)
+VDS_FINAL_TILE := $(VDS_FLOW_BUILD)/vds_tile/results/asap7/vds_tile/$(VDS_VARIANT_vds_tile)
+VDS_FINAL_TOP := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/$(VDS_VARIANT_vds_top)
+VDS_FINAL_CHECKS = VDS_CHECK_TILE_DB=$(VDS_FINAL_TILE)/6_final.odb VDS_CHECK_TOP_DB=$(VDS_FINAL_TOP)/6_final.odb \
+  VDS_CLOCK_TILE_DB=$(VDS_FINAL_TILE)/6_final.odb VDS_CLOCK_TILE_SDC=$(VDS_FINAL_TILE)/6_final.sdc \
+  VDS_CLOCK_TILE_SPEF=$(VDS_FINAL_TILE)/vds_tile_slow.spef VDS_CLOCK_TOP_DB=$(VDS_FINAL_TOP)/6_final.odb \
+  VDS_CLOCK_TOP_SDC=$(VDS_FINAL_TOP)/6_final.sdc VDS_CLOCK_TOP_SPEF=$(VDS_FINAL_TOP)/6_final.spef VDS_CLOCK_RENAME=1 \
+  VDS_FLAT_TOP_NETLIST=$(VDS_FINAL_TOP)/6_final.v VDS_FLAT_TOP_SPEF=$(VDS_FINAL_TOP)/6_final.spef \
+  VDS_POWER_TILE_DB=$(VDS_FINAL_TILE)/6_final.odb VDS_POWER_TILE_SPEF=$(VDS_FINAL_TILE)/vds_tile_typ.spef \
+  VDS_POWER_TOP_DB=$(VDS_FINAL_TOP)/6_final.odb VDS_POWER_TOP_SPEF=$(VDS_FINAL_TOP)/6_final.spef VDS_POWER_THREADS=2
+
 # Outline targets of the floorplan check, width to height. The outline is
 # rounded to whole sites and rows and carries two margin rows on each side,
 # which moves its ratio by well under 1% from the sizing target. They stand
@@ -16,7 +32,7 @@ vds_outline = VDS_OUTLINE_RATIO=$(VDS_OUTLINE_RATIO_$(1)) VDS_OUTLINE_TOLERANCE=
 
 VDS_FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,flat-timing-$(corner)-$(mode)))
 
-.PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top \
+.PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top spare-check-tile spare-check-top \
   clock-tree clock-tree-tile clock-tree-top \
   flat-timing flat-timing-slow flat-timing-fast $(VDS_FLAT_RUNS) \
   idle-power-tile idle-power-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
@@ -45,6 +61,16 @@ slvt-share-tile:
 slvt-share-top:
 	@mkdir -p $(VDS_CHECK_OUT)
 	@$(call vds_slvt,$(VDS_CHECK_TOP_DB),vds_top)
+
+# Spare cells of either level. The top's share stands here rather than in its
+# config.mk, so that a change to it does not rebuild the top.
+VDS_SPARE_TOP_SHARE := 0.01
+
+spare-check-tile:
+	$(call vds_spare_check,tile,$(VDS_CHECK_TILE_DB))
+spare-check-top:
+	$(call vds_orfs,vds_top) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares_top \
+	  VDS_CHECK_DB=$(VDS_CHECK_TOP_DB) VDS_SPARE_MIN_SHARE=$(VDS_SPARE_TOP_SHARE)
 
 # Clock arrivals at every sink, one corner a session. The tile is read after
 # its clock tree with placement parasitics and clock wires on M5, as its tree
