@@ -87,10 +87,10 @@ VDS_TOP_SYNTH_IN = $(VDS_TILE_VIEWS_IN) $(VDS_TOP_JSON) \
   $(VDS_ROOT_DIR)/flow/sdc/vds_top.func.sdc $(VDS_SCRIPTS)/report_stage.tcl
 VDS_TOP_PLACE_IN = $(VDS_TOP)/stamps/synth.sha256 \
   $(addprefix $(VDS_SCRIPTS)/,top_size.tcl scan_replace.tcl top_macros.tcl macro_keepouts.tcl top_regions.tcl top_pdn.tcl top_unblock.tcl \
-    top_pins.tcl scan_stitch.tcl place_repair.tcl top_fences.tcl layout_image.tcl)
+    top_pins.tcl scan_stitch.tcl place_repair.tcl top_fences.tcl layout_image.tcl top_global_place.tcl spares.tcl)
 VDS_TOP_CTS_IN = $(VDS_TOP)/stamps/place.sha256 \
-  $(addprefix $(VDS_SCRIPTS)/,top_clock.tcl top_clock_balance.tcl top_scan_order.tcl top_shift_pins.tcl top_fences.tcl top_report.tcl scan_enable_tree.tcl)
-VDS_TOP_GRT_IN = $(VDS_TOP)/stamps/cts.sha256 $(addprefix $(VDS_SCRIPTS)/,top_grt_prepare.tcl top_grt_shift_hold.tcl top_shift_pins.tcl)
+  $(addprefix $(VDS_SCRIPTS)/,top_clock.tcl top_clock_balance.tcl top_scan_order.tcl top_shift_pins.tcl top_fences.tcl top_report.tcl enable_tree.tcl)
+VDS_TOP_GRT_IN = $(VDS_TOP)/stamps/cts.sha256 $(addprefix $(VDS_SCRIPTS)/,top_grt_prepare.tcl top_grt_shift_hold.tcl top_shift_pins.tcl top_corridor.tcl top_fences.tcl)
 VDS_TOP_ROUTE_IN = $(VDS_TOP)/stamps/grt.sha256
 VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl $(VDS_SCRIPTS)/top_report.tcl
 VDS_TOP_ECO_IN = $(VDS_TOP)/stamps/final.sha256 \

@@ -46,6 +46,11 @@ proc trace_chain {bterm} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set net [[$inst getFirstInput] getNet]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> index]} {
+      # a chain of the top runs through a tile's chain of the same index
+      set scan_in [$inst findITerm "scan_in\[$index\]"]
+      if {$scan_in eq "NULL"} { return [list "no scan_in\[$index\] on [$inst getName]" $flops] }
+      set net [$scan_in getNet]
     } else {
       return [list "stops at [$inst getName]" $flops]
     }
@@ -130,10 +135,25 @@ verdict [expr {[llength $unchained] == 0}] "flops in a scan chain" \
   "[string trim "[llength $unchained] outside [lrange $unchained 0 2]"]; chains [join $lengths {, }]"
 
 # Spread: from every free spot of a fine grid over the core, a spare gate lies
-# within the reach.
+# within the reach. A spot is free where a row runs and no macro stands.
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend keepouts [$inst getBBox] }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [expr {([$box yMin] - [$core yMin]) / $row_height}] [list [$box xMin] [$box xMax]]
+}
+proc on_row {x y} {
+  set index [expr {($y - [$::core yMin]) / $::row_height}]
+  if {![dict exists $::row_spans $index]} { return 0 }
+  foreach span [dict get $::row_spans $index] {
+    lassign $span x_min x_max
+    if {$x >= $x_min && $x < $x_max} { return 1 }
+  }
+  return 0
 }
 set step [expr {round(2.0 * $dbu)}]
 set reach [expr {round($::env(VDS_SPARE_REACH) * $dbu)}]
@@ -146,7 +166,7 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
     foreach box $keepouts {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set blocked 1; break }
     }
-    if {$blocked} continue
+    if {$blocked || ![on_row $x $y]} continue
     set nearest -1
     foreach place $places {
       lassign $place spare_x spare_y

@@ -113,6 +113,61 @@ proc pad {input count} {
   }
 }
 
+# Register clock pins far from their leaf buffer. The tree builder hung six
+# registers of column 0's spine point stage and the steering unit 110 um from
+# a BUFx24 leaf (84.5 ps of slew at TT on run top-route-7, limit 60). The
+# sinks of a leaf net beyond VDS_CLOCK_SINK_REACH um of its driver get a
+# buffer of their own at their centre, ahead of the balancing below.
+proc split_far_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(VDS_CLOCK_SINK_REACH) * $dbu}]
+  set master [[ord::get_db] findMaster $::env(VDS_CLOCK_SPLIT_CELL)]
+  set leaf_nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} { dict set leaf_nets [$net getName] $net }
+  }
+  set split 0
+  dict for {name net} $leaf_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $iterm
+        incr sx $x
+        incr sy $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set buffer [odb::dbInst_create $block $master clock_split_$split]
+    set out [odb::dbNet_create $block clock_split_${split}_net]
+    $out setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    utl::report [format "clock split: %s, %d sinks beyond %s um get clock_split_%d at (%.1f, %.1f) um" \
+      $name [llength $far] $::env(VDS_CLOCK_SINK_REACH) $split [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split
+  }
+  utl::report "clock split: $split leaf nets"
+}
+split_far_sinks
+
 # Every branch is brought to the latest one. The step of one delay buffer is
 # measured on the first branch that needs it, and later rounds take up what
 # the added loads and the legalized places of the new buffers change.
@@ -155,7 +210,7 @@ global_connect
 # follow hold repair cannot move its cells.
 set held 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_trunk_|clock_pad_|clkbuf_|clkload)} [$inst getName]] ||
+  if {[regexp {^(clock_trunk_|clock_pad_|clock_split_|clkbuf_|clkload)} [$inst getName]] ||
       [string match ICG* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus FIRM
     incr held
@@ -172,8 +227,10 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(VDS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# scan enable tree by location, as in the tile
-source $::env(VDS_ROOT)/flow/scripts/scan_enable_tree.tcl
+# scan enable and test mode trees by location
+source $::env(VDS_ROOT)/flow/scripts/enable_tree.tcl
+::vds_enable_tree scan_en scan_enable
+::vds_enable_tree test_mode test_enable
 estimate_parasitics -placement
 
 # Shift paths within a leaf are left out of the first pass and repaired to a

@@ -71,7 +71,16 @@ export IO_PLACER_V        = M5
 # placement
 export PLACE_DENSITY      = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VDS_ROOT)/flow/scripts/top_unblock.tcl
-export POST_GLOBAL_PLACE_TCL = $(VDS_ROOT)/flow/scripts/macro_keepouts.tcl
+export POST_GLOBAL_PLACE_TCL = $(VDS_ROOT)/flow/scripts/top_global_place.tcl
+
+# spare cells, spread evenly over the spine, the strips and the ends
+# The share is taken of the area after global placement, and the tree and
+# hold repair add about a third to it later.
+export VDS_SPARE_FLAVOUR  = ASAP7_75t_L
+export VDS_SPARE_CLUSTER  = SDFHx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1 AOI21x1 OAI21x1
+export VDS_SPARE_SITES    =
+export VDS_SPARE_LOCAL    = 0
+export VDS_SPARE_SHARE    = 0.014
 export VDS_SCAN_GROUPS    = core_clk:0-15 apb_clk:16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VDS_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL    = $(VDS_ROOT)/flow/scripts/place_repair.tcl
@@ -106,6 +115,8 @@ export VDS_SCAN_ENABLE_BINS = 10 30 60 120
 # Shift paths within a leaf of the tree had 0 to 15 ps of hold slack after
 # it, and at the full margin they took most of the top's hold buffers.
 export VDS_SHIFT_HOLD_MARGIN = 5
+export VDS_CLOCK_SINK_REACH = 40
+export VDS_CLOCK_SPLIT_CELL = BUFx12_ASAP7_75t_L
 
 # routing and the final report
 # The tile's layout joins the GDS when its views come with one. The placed
@@ -114,6 +125,21 @@ VDS_TILE_GDS = $(wildcard $(VDS_TILE_VIEWS)/vds_tile.gds)
 export ADDITIONAL_GDS = $(VDS_TILE_GDS)
 export GDS_ALLOW_EMPTY = $(if $(VDS_TILE_GDS),,vds_tile)
 export PRE_GLOBAL_ROUTE_TCL = $(VDS_ROOT)/flow/scripts/top_grt_prepare.tcl
+# Corridor repeaters: a tree is rebuilt when a net in it spans more than
+# VDS_CORRIDOR_GAP um and an input sees more than VDS_CORRIDOR_SLEW ps, with
+# a repeater every VDS_CORRIDOR_STEP um, in one of VDS_CORRIDOR_LANES lanes
+# across the spine.
+export VDS_CORRIDOR_GAP   = 120
+export VDS_CORRIDOR_SLEW  = 250
+export VDS_CORRIDOR_MAX_SINKS = 8
+export VDS_CORRIDOR_STEP  = 80
+export VDS_CORRIDOR_BIN   = 30
+export VDS_CORRIDOR_FANOUT = 24
+export VDS_CORRIDOR_ROOT_FANOUT = 4
+export VDS_CORRIDOR_LANES = 8
+export VDS_CORRIDOR_TRUNK_CELL = BUFx8_ASAP7_75t_L
+export VDS_CORRIDOR_LEAF_CELL = BUFx4_ASAP7_75t_L
+export VDS_CORRIDOR_REACH = 100 100
 export POST_GLOBAL_ROUTE_TCL = $(VDS_ROOT)/flow/scripts/top_grt_shift_hold.tcl
 export PRE_FINAL_REPORT_TCL = $(VDS_ROOT)/flow/scripts/top_layer_rc.tcl
 
@@ -122,3 +148,11 @@ export VDS_PIN_SIDES      = west:clk west:rst_n west:s_axis_* east:m_axis_* nort
                             north:apb_* north:irq south:scan_* south:test_mode
 export VDS_UTILIZATION_MAX = 0.60
 export VDS_TILE_CHANNEL_MAX = 12
+
+# spare check
+# The clusters stand on a grid of about 26 um over the free rows, so a free
+# spot in a corner of the spine or an end lies up to about 36 um from one.
+export VDS_SPARE_MIN_SHARE = 0.01
+export VDS_SPARE_REACH    = 40
+export VDS_SPARE_RADIUS   = 8
+export VDS_SPARE_NEEDED   = NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 SDFHx1
