@@ -62,15 +62,12 @@ slvt-share-top:
 	@mkdir -p $(VDS_CHECK_OUT)
 	@$(call vds_slvt,$(VDS_CHECK_TOP_DB),vds_top)
 
-# Spare cells of either level. The top's share stands here rather than in its
-# config.mk, so that a change to it does not rebuild the top.
-VDS_SPARE_TOP_SHARE := 0.01
-
+# spare cells of either level, with the settings of its config.mk
 spare-check-tile:
 	$(call vds_spare_check,tile,$(VDS_CHECK_TILE_DB))
 spare-check-top:
-	$(call vds_orfs,vds_top) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares_top \
-	  VDS_CHECK_DB=$(VDS_CHECK_TOP_DB) VDS_SPARE_MIN_SHARE=$(VDS_SPARE_TOP_SHARE)
+	$(vds_top_orfs) run RUN_SCRIPT=$(VDS_ROOT_DIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares_top \
+	  VDS_CHECK_DB=$(VDS_CHECK_TOP_DB)
 
 # Clock arrivals at every sink, one corner a session. The tile is read after
 # its clock tree with placement parasitics and clock wires on M5, as its tree
