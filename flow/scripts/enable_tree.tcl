@@ -23,6 +23,7 @@ proc ::vds_enable_groups {block master port_net loads bin fanout level prefix} {
       set name "${prefix}_${level}_$index"
       incr index
       set buffer [odb::dbInst_create $block $master $name]
+      incr ::vds_enable_buffers
       set net [odb::dbNet_create $block ${name}_net]
       set x_sum 0
       set y_sum 0
@@ -62,8 +63,9 @@ proc ::vds_enable_tree {port prefix} {
   set drivers $loads
   set counts {}
   foreach bin $::env(VDS_SCAN_ENABLE_BINS) master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} level {leaf middle branch trunk} {
+    set ::vds_enable_buffers 0
     set drivers [::vds_enable_groups $block [$db findMaster $master] $port_net $drivers [expr {round($bin * $dbu)}] $fanout $level $prefix]
-    lappend counts "[llength $drivers] $level"
+    lappend counts "$::vds_enable_buffers $level"
   }
 
   # port buffer beside the pin
