@@ -117,6 +117,21 @@ synchronizer is bypassed. The ASAP7 scan flop has only an inverted output, so
 a chain inverts its data at every flop whose output feeds the next scan input
 directly. The chain lengths and inversions are those of the routed netlist.
 
+Revision A1
+-----------
+
+Revision A1 is a metal-only stepping of the tile, with the ports, pins,
+outline and power grid of A0. It filters single-point voxels, so the sum of a
+batch's emitted counts plus its dropped points falls short of its accepted
+points by the number of filtered singletons (interface description, section
+Revision A1). Its tiles also close their root clock gates inside a batch
+whenever their input queues are empty. A tile reopens its gate two cycles
+after a beat, while its input queue takes the beat, so the streams see the
+timing of A0. The wake latency awaits the customer's approval.
+
+A1 exists as RTL, checked by its tile-level wake bench (``make a1-wake``). Its
+layout, views and testbench are not built yet.
+
 Status of the views
 -------------------
 

@@ -217,3 +217,48 @@ Walk-end beat with ``vx_last`` high, exactly one per batch and always a beat of
 its own, also for an empty tile: emitted records of the batch (15:0), pool
 drops (31:16), saturation drops (47:32), zero above. The drop counts saturate
 at 65,535.
+
+Revision A1
+-----------
+
+Revision A1 keeps every port, register and record format of A0. It changes
+which voxels produce records and when a tile's root clock runs, as the
+specification describes in section Revision A1.
+
+Records and counts
+~~~~~~~~~~~~~~~~~~
+
+A voxel that holds a single point produces no record. The point count of a
+voxel record is therefore 2 to 255.
+
+==================================  ===========================================
+field                               meaning in A1
+==================================  ===========================================
+``vx_last`` beat                    exactly one per batch and tile, a beat of
+                                    its own, also when the tile's last voxel is
+                                    a singleton, and the tile's only beat when
+                                    all of its voxels are singletons
+``vx_data`` 15:0 with ``vx_last``   voxel records that the tile sent in the
+                                    batch, singletons excluded
+trailer 95:64 and ``EMITTED``       voxel records of the batch, singletons
+                                    excluded
+trailer 63:32 and ``DROP_*``        as in A0, a singleton is not a drop
+``st_pool``, ``st_sat``             as in A0, one cycle per pool or saturation
+                                    drop and none for a singleton
+==================================  ===========================================
+
+Each accepted point is in the count of one emitted record, among the dropped
+points, or the only point of a filtered singleton. Accepted therefore equals
+dropped plus the sum of the emitted counts plus the number of filtered
+singletons. That number is not reported, and software can take it as the
+difference.
+
+Wake latency
+~~~~~~~~~~~~
+
+A beat on ``pt_*`` (``pt_valid`` or ``pt_last`` high) reopens a closed root
+gate. The root clock's first edge comes two cycles after the beat, on the
+second rising edge of ``clk`` after the edge that takes it. The requirement is
+at most two cycles. The figure was measured on the A1 tile alone
+(``make a1-wake``) for a beat into an idle tile, for beats inside an open
+batch and for a marker alone. The wake latency awaits the customer's approval.

@@ -489,3 +489,57 @@ reset synchronizers. Each tile has four chains. At the top, chain ``k`` (0 to
 ``shift`` mode both clocks run at 10 ns, ``test_mode`` and ``scan_en`` are 1,
 every clock gate is open through its test enable and every reset synchronizer
 is bypassed.
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only stepping of the tile. Both of its changes sit in
+``vds_tile`` and so reach all eight instances. Pins, placement and the base
+layers stay as in A0, no cell is added, moved or resized, and each change is
+made by rewiring at most 30 of the tile's spare gates. The A0 RTL stays
+frozen, and ``make`` still builds A0. The A1 RTL is the A0 RTL with a patch
+applied, which ``make a1-rtl`` writes to ``build/a1/rtl``.
+
+Singleton filter
+~~~~~~~~~~~~~~~~
+
+A voxel that holds a single point, as rain and dust leave, emits no record.
+The walk reads its leaf, hands it to the divider and frees the leaf exactly as
+in A0. The divider's result leaves the divider as usual but does not enter the
+output queue, so the tile sends no ``vx_*`` beat for that voxel and the merge
+forms no record of it. The walk visits the voxels in the same order as in A0.
+
+The ``vx_last`` beat is unchanged. It is a beat of its own, exactly one per
+batch, also when the tile's last voxel in Morton order is a singleton. A tile
+whose voxels are all singletons sends its ``vx_last`` beat alone. The emitted
+count of ``vx_last`` and the trailer's emitted count include only the records
+actually sent.
+
+A filtered singleton is not a drop. The pool and saturation drop counts,
+``st_pool`` and ``st_sat`` are those of A0, and the accounting of a batch
+becomes::
+
+   accepted = dropped + sum of the emitted records' counts + filtered singletons
+
+because each filtered singleton held one point.
+
+Insertion gating
+~~~~~~~~~~~~~~~~
+
+In A0 the root gate stays open from a batch's first point until its walk
+starts, since batch open is a term of the root enable (see Clocks and test).
+A1 removes that term. The root gate therefore closes whenever the input queue
+is empty and nothing is in flight, also inside an open batch. The terms that
+remain are reset, free-list initialization, input queue not empty, the wake
+term, work in flight (contexts and the wait for the next root, write-back
+table, leaf unit, link reads), the walk with its wait for the output queue,
+and the output queue. The input queue keeps its own gate on the ungated clock
+and takes beats while the root gate is closed.
+
+The wake flop of A0 reopens the gate. It samples ``pt_valid`` and ``pt_last``
+on the ungated clock, and the enable register then opens the gate for the next
+edge. The input queue needs the same number of edges to hand a beat to a
+context, so a point that arrives at a closed gate reaches its context on the
+same edge as it would with the gate open, and the gating costs no cycle of
+insertion. The wake latency is given in the interface description, section
+Revision A1.
