@@ -82,7 +82,7 @@ VDS_SIGNOFF_STAGE_eco := top-eco
 VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error no top stage writes variant '$(VDS_VARIANT_vds_top)' of signoff/vds_top.toml))
 
 VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile spare-check-tile idle-power-tile
-VDS_SIGNOFF_TOP_CHECKS := scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
+VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
 
 # Revision A1 joins here once its makefiles define its targets: the flow and
 # check targets in the order they run, the names of its sign-off

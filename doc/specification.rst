@@ -443,7 +443,9 @@ cut pitches are 0.08 um for V6 and V7 and 0.114 um for V8.
 The M9 straps are the top's supply pins. The block is fed from above at its
 M9 straps only, as the SoC's upper metal meets them. For the drop analysis
 the feed points lie on every M9 strap of the rail, one every 86.4 um along
-the strap.
+the strap, the first 43.2 um from its south end. The sign-off configuration
+of the top takes them from ``signoff/vds_top.feed.toml``, which ``make
+feed-points`` writes from the built grid.
 
 Resets
 ------

@@ -152,7 +152,7 @@ bench-probe:
 
 # failing-input tests of the checks above
 checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test \
-  bench-probe-test
+  bench-probe-test feed-points-test
 bench-probe-test:
 	bash $(VDS_ROOT_DIR)/tests/bench_probe/run.sh
 rtl-freeze-test:
@@ -171,3 +171,26 @@ flat-timing-test:
 	$(call vds_flat_env,slow) bash $(VDS_ROOT_DIR)/tests/flat_timing/run.sh
 idle-power-test:
 	VDS_CHECK_ODB=$(VDS_POWER_TILE_DB) VDS_POWER_RUN=$(VDS_POWER_TILE_OUT) bash $(VDS_ROOT_DIR)/tests/idle_power/run.sh
+
+# Feed points of the top's drop analysis, on its M9 straps as the
+# specification places them. The sign-off configuration includes the
+# committed file, and feed-points-check fails when the grid of the built top
+# no longer gives the same points.
+VDS_FEED_PITCH := 86.4
+VDS_FEED_REFERENCE ?= $(VDS_ROOT_DIR)/signoff/vds_top.feed.toml
+vds_feed = VDS_CHECK_DB=$(VDS_TOP_RESULTS)/2_floorplan.odb VDS_FEED_PITCH=$(VDS_FEED_PITCH) VDS_FEED_OUT=$(1) \
+  openroad -no_init -threads 1 -exit $(VDS_ROOT_DIR)/scripts/feed_points.tcl
+
+.PHONY: feed-points feed-points-check feed-points-test
+feed-points:
+	$(call vds_feed,$(VDS_ROOT_DIR)/signoff/vds_top.feed.toml)
+feed-points-check:
+	@mkdir -p $(VDS_CHECK_OUT)
+	$(call vds_feed,$(VDS_CHECK_OUT)/vds_top.feed.toml)
+	@if cmp -s $(VDS_CHECK_OUT)/vds_top.feed.toml $(VDS_FEED_REFERENCE); then \
+	  echo "feed-points-check: passed"; \
+	else \
+	  echo "feed-points-check: FAIL, the built top's M9 straps give other feed points than signoff/vds_top.feed.toml (make feed-points)"; exit 1; \
+	fi
+feed-points-test:
+	bash $(VDS_ROOT_DIR)/tests/feed_points/run.sh
