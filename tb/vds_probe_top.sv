@@ -1,3 +1,21 @@
+package vds_probe_pkg;
+
+  function automatic bit test_listed(string name);
+    string list = "";
+    string entry = "";
+    void'($value$plusargs("test=%s", list));
+    foreach (list[index]) begin
+      if (list[index] != ",") entry = {entry, list[index]};
+      if (list[index] == "," || index == list.len() - 1) begin
+        if (entry == name) return 1'b1;
+        entry = "";
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endpackage
+
 module vds_wake_probe #(
   parameter int TILE = 0
 ) (
@@ -12,8 +30,12 @@ module vds_wake_probe #(
   longint markers = 0;
   longint closed_beats = 0;
   longint closed_markers = 0;
+  longint open_beats = 0;
+  longint closed_open_beats = 0;
   logic [1:0] beat_q = '0;
   logic [1:0] marker_q = '0;
+  logic batch_q = 1'b0;
+  logic awake_q = 1'b0;
 
   // A beat on the tile port must find the root gate enabled two cycles later.
   // Signals are sampled on the falling edge, after the rising edge has settled
@@ -34,10 +56,67 @@ module vds_wake_probe #(
         if (!root_enable) closed_markers++;
       end
     end
+
+    // Point beats after the first of the tile's batch. Once the gate has opened in a batch, only A1 closes it
+    // again before the batch ends.
+    if (tile_rst_n && pt_valid && batch_q) begin
+      open_beats++;
+      if (awake_q && !root_enable) closed_open_beats++;
+    end
+    batch_q <= tile_rst_n && !pt_last && (batch_q || pt_valid);
+    awake_q <= tile_rst_n && !pt_last && (batch_q || pt_valid) && (awake_q || root_enable);
   end
 
-  final $display("PROBE wake tile %0d beats %0d closed %0d markers %0d closed %0d", TILE, beats, closed_beats, markers,
-                 closed_markers);
+  final begin
+    $display("PROBE wake tile %0d beats %0d closed %0d markers %0d closed %0d", TILE, beats, closed_beats, markers,
+             closed_markers);
+    $display("PROBE open batch tile %0d beats %0d closed %0d", TILE, open_beats, closed_open_beats);
+  end
+
+endmodule
+
+module vds_walk_probe #(
+  parameter int TILE = 0
+) (
+  input logic clk,
+  input logic tile_rst_n,
+  input logic vx_valid,
+  input logic vx_last
+);
+
+  longint cycle = 0;
+  longint first_cycle = 0;
+  longint records = 0;
+  longint walks = 0;
+  longint walk_records = 0;
+  longint walk_cycles = 0;
+
+  // a walk with records spans from its first voxel beat to its vx_last beat
+  always @(negedge clk) begin
+    cycle++;
+    if (!tile_rst_n) begin
+      records = 0;
+    end else if (vx_valid && !vx_last) begin
+      if (records == 0) first_cycle = cycle;
+      records++;
+    end else if (vx_valid && vx_last) begin
+      if (records > 0) begin
+        walks++;
+        walk_records += records;
+        walk_cycles += cycle - first_cycle;
+      end
+      records = 0;
+    end
+  end
+
+  final
+    if (vds_probe_pkg::test_listed("workload")) begin
+      if (walk_records > 0)
+        $display("walk-rate tile %0d: %0.2f cycles per record, %0d records in %0d walks", TILE,
+                 real'(walk_cycles) / real'(walk_records), walk_records, walks);
+      else
+        $display("walk-rate tile %0d: no walk with records", TILE);
+    end
 
 endmodule
 
@@ -100,6 +179,12 @@ module vds_probe_top;
     .pt_last     (vds_tb.dut.u_tile``tile.pt_last), \
     .root_enable (vds_tb.dut.u_tile``tile.root_enable) \
   ); \
+  vds_walk_probe #(.TILE(tile)) u_walk``tile ( \
+    .clk        (vds_tb.clk), \
+    .tile_rst_n (vds_tb.dut.u_tile``tile.u_gate.tile_rst_n), \
+    .vx_valid   (vds_tb.dut.u_tile``tile.vx_valid), \
+    .vx_last    (vds_tb.dut.u_tile``tile.vx_last) \
+  ); \
   `VDS_BANK_PROBE(tile, 0) \
   `VDS_BANK_PROBE(tile, 1) \
   `VDS_BANK_PROBE(tile, 2) \
@@ -113,5 +198,13 @@ module vds_probe_top;
   `VDS_TILE_PROBES(5)
   `VDS_TILE_PROBES(6)
   `VDS_TILE_PROBES(7)
+
+  // under A1 the wake run must meet a gate that closed inside an open batch, or its wake check proves nothing
+  final
+    if ($test$plusargs("a1") && vds_probe_pkg::test_listed("wake") &&
+        u_wake0.closed_open_beats + u_wake1.closed_open_beats + u_wake2.closed_open_beats +
+        u_wake3.closed_open_beats + u_wake4.closed_open_beats + u_wake5.closed_open_beats +
+        u_wake6.closed_open_beats + u_wake7.closed_open_beats == 0)
+      $display("BENCH FAIL wake: no point beat inside an open batch met a closed root gate");
 
 endmodule

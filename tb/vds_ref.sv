@@ -176,8 +176,11 @@ package vds_ref_pkg;
                      record[87:80], record[103:96], record);
   endfunction
 
+  // revision A1 (plusarg +a1 of the testbench) sets filter_singletons: a voxel of one accepted point emits no
+  // record, and the trailer balances as accepted = dropped + emitted counts + filtered singletons
   class vds_batch_model;
     vds_setting_t setting;
+    bit filter_singletons;
     int accepted;
     int grid_drops;
     int sat_drops;
@@ -187,8 +190,9 @@ package vds_ref_pkg;
     bit exhausted[TILES];
     longint tile_keys[TILES][$];
 
-    function new(vds_setting_t setting);
+    function new(vds_setting_t setting, bit filter_singletons = 1'b0);
       this.setting = setting;
+      this.filter_singletons = filter_singletons;
       accepted = 0;
       grid_drops = 0;
       sat_drops = 0;
@@ -261,8 +265,28 @@ package vds_ref_pkg;
       return 1'b0;
     endfunction
 
+    function bit filtered(longint key);
+      return filter_singletons && voxels[key].arrivals == 1;
+    endfunction
+
     function int emitted();
-      return voxels.num();
+      int count = 0;
+      foreach (voxels[key]) if (!filtered(key)) count++;
+      return count;
+    endfunction
+
+    function int tile_emitted(int tile);
+      int count = 0;
+      foreach (tile_keys[tile][index]) if (!filtered(tile_keys[tile][index])) count++;
+      return count;
+    endfunction
+
+    // filtered singletons of the tiles that kept every point
+    function int singletons();
+      int count = 0;
+      foreach (tile_keys[tile])
+        if (!exhausted[tile]) foreach (tile_keys[tile][index]) if (filtered(tile_keys[tile][index])) count++;
+      return count;
     endfunction
 
     function int count_of(longint key);
@@ -307,7 +331,9 @@ package vds_ref_pkg;
       int used_nodes[TILES][BANKS];
       int used_leaves[TILES][BANKS];
       longint counted = 0;
+      longint balance;
       int known_drops = grid_drops;
+      int unknown_singletons = 0;
       string problem;
       foreach (last_key[tile]) last_key[tile] = -1;
       foreach (used_nodes[tile, bank]) begin
@@ -326,6 +352,8 @@ package vds_ref_pkg;
         if (!voxels.exists(key))
           return $sformatf("record of a voxel that no point of the batch maps to: %s", show_record(record));
         if (seen.exists(key)) return $sformatf("record sent twice: %s", show_record(record));
+        if (filtered(key))
+          return $sformatf("record of a voxel with one point, which the singleton filter drops: %s", show_record(record));
         seen[key] = 1'b1;
         if (key <= last_key[tile]) begin
           logic [10:0] x, y, z;
@@ -346,6 +374,9 @@ package vds_ref_pkg;
             if (problem != "") return problem;
           end
         end else begin
+          if (filter_singletons && record[103:96] == 1)
+            return $sformatf("record of count 1 in tile %0d, which ran out of rows, but the singleton filter drops it: %s",
+                             tile, show_record(record));
           if (record[103:96] == 0 || int'(record[103:96]) > count_of(key))
             return $sformatf("count outside 1..%0d in tile %0d, which ran out of rows: %s", count_of(key), tile,
                              show_record(record));
@@ -362,13 +393,15 @@ package vds_ref_pkg;
       foreach (exhausted[tile]) begin
         if (!exhausted[tile]) begin
           foreach (tile_keys[tile][index])
-            if (!seen.exists(tile_keys[tile][index]))
+            if (!seen.exists(tile_keys[tile][index]) && !filtered(tile_keys[tile][index]))
               return $sformatf("no record of voxel %s", show_record(expected_record(tile_keys[tile][index])));
           foreach (tile_keys[tile][index])
             if (voxels[tile_keys[tile][index]].arrivals > MAX_COUNT)
               known_drops += voxels[tile_keys[tile][index]].arrivals - MAX_COUNT;
         end else begin
           known_drops++;
+          foreach (tile_keys[tile][index])
+            if (filter_singletons && !seen.exists(tile_keys[tile][index])) unknown_singletons++;
           for (int bank = 0; bank < BANKS; bank++)
             if (used_nodes[tile][bank] > node_rows(bank) || used_leaves[tile][bank] > leaf_rows(bank))
               return $sformatf("tile %0d emitted records whose paths need %0d rows of node bank %0d and %0d of leaf bank %0d",
@@ -383,9 +416,16 @@ package vds_ref_pkg;
         return $sformatf("trailer accepted %0d, expected %0d", trailer[31:0], accepted);
       if (trailer[95:64] != 32'(records.size()))
         return $sformatf("trailer emitted %0d, but %0d records came", trailer[95:64], records.size());
-      if (longint'(trailer[63:32]) + counted != longint'(accepted))
+      // in a tile out of rows, any voxel without a record may have kept exactly one point
+      balance = longint'(accepted) - longint'(trailer[63:32]) - counted - longint'(singletons());
+      if (!filter_singletons && balance != 0)
         return $sformatf("trailer dropped %0d plus the records' counts %0d is not accepted %0d", trailer[63:32], counted,
                          accepted);
+      if (filter_singletons && (balance < 0 || balance > unknown_singletons))
+        return $sformatf("trailer dropped %0d plus the records' counts %0d plus %0d filtered singletons is not accepted %0d%s",
+                         trailer[63:32], counted, singletons(), accepted,
+                         unknown_singletons > 0 ? $sformatf(" (up to %0d more singletons allowed in tiles out of rows)",
+                                                            unknown_singletons) : "");
       if (!any_exhausted()) begin
         if (int'(trailer[63:32]) != grid_drops + sat_drops)
           return $sformatf("trailer dropped %0d, expected %0d (grid %0d, saturation %0d)", trailer[63:32],
@@ -411,6 +451,7 @@ package vds_ref_pkg;
     function string describe();
       string text = $sformatf("%0d points, %0d voxels, %0d grid drops, %0d saturation drops", accepted, voxels.num(),
                               grid_drops, sat_drops);
+      if (filter_singletons) text = {text, $sformatf(", %0d singletons filtered", singletons())};
       foreach (exhausted[tile]) if (exhausted[tile]) text = {text, $sformatf(", tile %0d out of rows", tile)};
       return text;
     endfunction

@@ -138,7 +138,10 @@ module vds_tb;
   );
 
   string test_name = "workload";
+  string test_list[$];
   int seed = 1;
+  bit revision_a1 = 1'b0;
+  bit started = 1'b0;
   real core_period = 1.25;
   real apb_period = 10.0;
   longint cycle = 0;
@@ -378,7 +381,7 @@ module vds_tb;
     string problem;
     if (batch.candidates.size() == 0) return "the bench knows no set for this batch";
     foreach (batch.candidates[index]) begin
-      model = new(batch.candidates[index]);
+      model = new(batch.candidates[index], revision_a1);
       foreach (batch.points[point]) model.add(batch.points[point]);
       model.finish();
       problem = model.check(records, trailer, sequence_number);
@@ -390,7 +393,7 @@ module vds_tb;
       problems = {problems, batch.candidates.size() > 1 ? $sformatf("[set %0d: %s] ", index, setting_text(batch.candidates[index])) : "",
                   problem, " "};
     end
-    model = new(RESET_SETTING);
+    model = new(RESET_SETTING, revision_a1);
     foreach (batch.points[point]) model.add(batch.points[point]);
     model.finish();
     if (model.check(records, trailer, sequence_number) == "") problems = {problems, "(the batch matches the reset values of the set)"};
@@ -606,12 +609,12 @@ module vds_tb;
     int received[TILES];
     string text = " (records by tile, came/expected:";
     if (closed.size() == 0) return "";
-    model = new(closed[0].candidates[0]);
+    model = new(closed[0].candidates[0], revision_a1);
     foreach (closed[0].points[index]) model.add(closed[0].points[index]);
     model.finish();
     foreach (received[tile]) received[tile] = 0;
     foreach (out_records[index]) received[int'(record_key(out_records[index]) >> 30)]++;
-    foreach (received[tile]) text = {text, $sformatf(" %0d/%0d%s", received[tile], model.tile_keys[tile].size(),
+    foreach (received[tile]) text = {text, $sformatf(" %0d/%0d%s", received[tile], model.tile_emitted(tile),
                                                      model.exhausted[tile] ? "*" : "")};
     return {text, ")"};
   endfunction
@@ -815,6 +818,7 @@ module vds_tb;
     join
     core_sets.delete();
     core_sets.push_back(RESET_SETTING);
+    started = 1'b1;
     wait_ready();
     expect_register(REG_ID, BLOCK_ID, "ID");
   endtask
@@ -824,6 +828,13 @@ module vds_tb;
     apb_write(REG_IRQ_ENABLE, 32'hF);
     irq_enable = 4'hF;
     commit(setting, 1'b1);
+  endtask
+
+  // for a test that may follow another in the same run
+  task automatic start_or_commit(input vds_setting_t setting, input longint cycles);
+    cycle_limit = cycle + cycles;
+    if (started) commit(setting, 1'b1);
+    else start_up(setting);
   endtask
 
   // tests
@@ -1107,7 +1118,8 @@ module vds_tb;
     for (int trial = 0; trial < 2; trial++) begin
       vds_point_t later[$];
       points.delete();
-      plan_points(WORK_SETTING, full_plan(4, 1'b0), 0, points);
+      // under A1 the first batch needs records of its own in tile 4 for the stall to hold up its walk
+      plan_points(WORK_SETTING, full_plan(4, 1'b0), revision_a1 ? 100 : 0, points);
       light_traffic(WORK_SETTING, 100, 4, -1, points);
       shuffle(points);
       plan_points(WORK_SETTING, full_plan(4, trial == 0), 10, later);
@@ -1474,7 +1486,7 @@ module vds_tb;
     end
     wait_quiet();
     for (int batch = first_short; batch < done_batches.size(); batch++) begin
-      if (done_batches[batch].model.emitted() != 64) fail("a short batch has two points in one voxel");
+      if (done_batches[batch].model.voxels.num() != 64) fail("a short batch has two points in one voxel");
       short_points += done_batches[batch].points.size();
     end
     $display("FIGURE short_batch_points_per_cycle %0.4f",
@@ -1538,6 +1550,7 @@ module vds_tb;
     longint accepted = 0;
     longint counted = 0;
     longint dropped = 0;
+    longint filtered = 0;
     longint span;
     cycle_limit = 60000;
     start_up(WORK_SETTING);
@@ -1570,16 +1583,186 @@ module vds_tb;
       accepted += longint'(done.trailer[31:0]);
       dropped += longint'(done.trailer[63:32]);
       counted += done.counted;
+      filtered += done.model.singletons();
       $display("surface batch %0d: %s, points over %0d cycles, records over %0d cycles", batch - first,
                done.model.describe(), done.last_cycle - done.first_cycle + 1, done.trailer_cycle - done.first_record_cycle + 1);
     end
     $display("surface: %0d points sent, %0d accepted, %0d in records, %0d dropped, %0.2f node bank 0 reads a point", sent,
              accepted, counted, dropped, real'(bank0_reads) / real'(sent));
     if (accepted != sent) fail($sformatf("%0d points sent but %0d accepted", sent, accepted));
-    if (counted + dropped != accepted) fail($sformatf("%0d points in records and %0d dropped, %0d accepted", counted, dropped, accepted));
+    if (counted + dropped + filtered != accepted)
+      fail($sformatf("%0d points in records, %0d dropped and %0d filtered singletons, %0d accepted", counted, dropped,
+                     filtered, accepted));
     if (dropped != 0) fail($sformatf("%0d points dropped from batches that fit every tile", dropped));
     span = done_batches[$].last_cycle - done_batches[first].first_cycle + 1;
     $display("FIGURE surface_points_per_cycle %0.4f", real'(sent) / real'(span));
+    check_snapshot(1'b1);
+  endtask
+
+  // revision A1 cases, which hold under A0 as well
+
+  localparam int LAYOUT_FIRST = 0;
+  localparam int LAYOUT_LAST = 1;
+  localparam int LAYOUT_ONLY = 2;
+  localparam int LAYOUT_ALTERNATE = 3;
+  localparam int LAYOUT_ALL = 4;
+  localparam int LAYOUTS = 5;
+
+  // distinct voxels of a tile in Morton order, about half of them in one group of 64 so that paths are shared
+  function automatic void tile_voxels(int tile, int count, ref longint keys[$]);
+    bit used[longint];
+    longint base = random_tile_key(tile);
+    longint key;
+    keys.delete();
+    while (keys.size() < count) begin
+      key = random_below(2) == 0 ? (base & ~longint'(63)) | longint'(random_below(64)) : random_tile_key(tile);
+      if (!used.exists(key)) begin
+        used[key] = 1'b1;
+        keys.push_back(key);
+      end
+    end
+    keys.sort();
+  endfunction
+
+  function automatic int layout_count(int layout, int index, int voxels);
+    case (layout)
+      LAYOUT_FIRST: return index == 0 ? 1 : random_range(2, 4);
+      LAYOUT_LAST: return index == voxels - 1 ? 1 : random_range(2, 4);
+      LAYOUT_ONLY, LAYOUT_ALL: return 1;
+      default: return index % 2 == 0 || index == voxels - 1 ? 1 : random_range(2, 3);
+    endcase
+  endfunction
+
+  function automatic void layout_points(int tile, int layout, ref vds_point_t points[$]);
+    longint keys[$];
+    tile_voxels(tile, layout == LAYOUT_ONLY ? 1 : layout == LAYOUT_ALL ? 24 : random_range(4, 12), keys);
+    foreach (keys[index])
+      repeat (layout_count(layout, index, keys.size())) points.push_back(key_point(WORK_SETTING, keys[index]));
+  endfunction
+
+  function automatic bit layout_holds(vds_batch_model model, int tile, int layout);
+    longint keys[$] = model.tile_keys[tile];
+    int singles = 0;
+    if (keys.size() == 0 || model.exhausted[tile]) return 1'b0;
+    foreach (keys[index]) if (model.voxels[keys[index]].arrivals == 1) singles++;
+    case (layout)
+      LAYOUT_FIRST: return keys.size() > 1 && singles == 1 && model.voxels[keys[0]].arrivals == 1;
+      LAYOUT_LAST: return keys.size() > 1 && singles == 1 && model.voxels[keys[$]].arrivals == 1;
+      LAYOUT_ONLY: return keys.size() == 1 && singles == 1;
+      LAYOUT_ALL: return singles == keys.size();
+      default: return singles < keys.size() && model.voxels[keys[0]].arrivals == 1 && model.voxels[keys[$]].arrivals == 1;
+    endcase
+  endfunction
+
+  // singletons first, last and alone in a tile's Morton order, tiles whose every voxel is a singleton, and
+  // batches of singletons only
+  task automatic test_singletons();
+    vds_point_t points[$];
+    vds_point_t later[$];
+    longint start;
+    start_or_commit(WORK_SETTING, 40000);
+
+    // each tile takes every layout once over five batches
+    for (int round = 0; round < LAYOUTS; round++) begin
+      points.delete();
+      for (int tile = 0; tile < TILES; tile++) layout_points(tile, (tile + round) % LAYOUTS, points);
+      shuffle(points);
+      run_batch(points);
+      for (int tile = 0; tile < TILES; tile++)
+        if (!layout_holds(done_batches[$].model, tile, (tile + round) % LAYOUTS))
+          fail($sformatf("tile %0d of batch %0d does not have layout %0d", tile, round, (tile + round) % LAYOUTS));
+    end
+    check_snapshot(1'b1);
+
+    // singletons only, in every tile
+    points.delete();
+    for (int tile = 0; tile < TILES; tile++) layout_points(tile, LAYOUT_ALL, points);
+    shuffle(points);
+    run_batch(points);
+    if (done_batches[$].model.voxels.num() != points.size()) fail("the batch of singletons has two points in one voxel");
+    check_snapshot(1'b1);
+
+    // one-point batches back to back behind a walk that the output holds up
+    start = records_taken;
+    queue_scene(WORK_SETTING, 1200);
+    for (int batch = 0; batch < 16; batch++) queue_single(WORK_SETTING, random_below(8));
+    while (records_taken < start + 3) @(negedge clk);
+    ready_mode = READY_OFF;
+    wait_cycles(500);
+    ready_mode = READY_ON;
+    wait_quiet();
+
+    // a tile of singletons behind a walk of that tile which the output holds up
+    points.delete();
+    for (int index = 0; index < 300; index++)
+      points.push_back(tile_point(WORK_SETTING, 5, 200 + random_below(4), 300 + random_below(4), 400 + random_below(4)));
+    layout_points(2, LAYOUT_FIRST, points);
+    shuffle(points);
+    layout_points(5, LAYOUT_ALL, later);
+    layout_points(2, LAYOUT_LAST, later);
+    shuffle(later);
+    behind_walk(points, later, 300);
+    if (!layout_holds(done_batches[$].model, 5, LAYOUT_ALL)) fail("tile 5 of the batch behind the walk has a voxel of two points");
+    check_snapshot(1'b1);
+  endtask
+
+  function automatic void repeated_points(int tile, int voxels, ref vds_point_t points[$]);
+    longint keys[$];
+    tile_voxels(tile, voxels, keys);
+    foreach (keys[index]) repeat (random_range(2, 3)) points.push_back(key_point(WORK_SETTING, keys[index]));
+  endfunction
+
+  function automatic void queue_spaced(input vds_point_t points[$], input int gaps[$]);
+    beat_t beat;
+    foreach (points[index]) begin
+      beat.data = point_beat(points[index]);
+      beat.last = index == points.size() - 1;
+      beat.gap = gaps[index];
+      send_queue.push_back(beat);
+    end
+  endfunction
+
+  // Idle stretches inside open batches. Under A1 a tile that has drained closes its root gate with its batch
+  // still open, and the probe build holds the gate to reopen two cycles after every beat. Every voxel here
+  // has two or three points, so the records are the same under A0 and A1.
+  task automatic test_wake();
+    vds_point_t points[$];
+    int gaps[$];
+    start_or_commit(WORK_SETTING, 40000);
+
+    // one tile at a time, with the gap before each point swept across the cycles in which the tile drains
+    for (int trial = 0; trial < 2; trial++) begin
+      points.delete();
+      gaps.delete();
+      repeated_points(random_below(8), 30, points);
+      shuffle(points);
+      foreach (points[index]) gaps.push_back(index);
+      queue_spaced(points, gaps);
+      wait_quiet();
+    end
+
+    // every tile, with the batch right behind a long one so that the first stretches fall in its walk
+    points.delete();
+    for (int tile = 0; tile < TILES; tile++) repeated_points(tile, 60, points);
+    shuffle(points);
+    queue_batch(points, 0);
+    points.delete();
+    gaps.delete();
+    for (int tile = 0; tile < TILES; tile++) repeated_points(tile, 12, points);
+    shuffle(points);
+    foreach (points[index]) gaps.push_back(random_below(4) == 0 ? random_range(20, 90) : random_below(6));
+    queue_spaced(points, gaps);
+    wait_quiet();
+
+    // a last point outside the grid after a long stretch, so that every tile gets its marker alone
+    points.delete();
+    gaps.delete();
+    for (int tile = 0; tile < TILES; tile++) repeated_points(tile, 4, points);
+    shuffle(points);
+    points.push_back(voxel_point(WORK_SETTING, 100, -2, 900, 0, 0, 0, 7));
+    foreach (points[index]) gaps.push_back(index == points.size() - 1 ? 150 : random_below(3));
+    queue_spaced(points, gaps);
+    wait_quiet();
     check_snapshot(1'b1);
   endtask
 
@@ -1953,27 +2136,45 @@ module vds_tb;
     if (done_batches[$].model.any_exhausted()) fail("the link-priority case overruns a list");
   endtask
 
+  // +test takes one name or several joined by commas, which run in turn. +a1 checks against revision A1.
   initial begin
+    string name = "";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    revision_a1 = $test$plusargs("a1");
     random_state ^= longint'(seed) * 64'h0000_0100_0000_01B3;
     void'(random_word());
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "config": test_config();
-      "limits": test_limits();
-      "backpressure": test_backpressure();
-      "batches": test_batches();
-      "review": test_review();
-      "resets_core": test_resets_core();
-      "resets_apb": test_resets_apb();
-      "resets_both": test_resets_both();
-      "tree_model": test_tree_model();
-      "surface": test_surface();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
+    foreach (test_name[index]) begin
+      if (test_name[index] != ",") name = {name, test_name[index]};
+      if (test_name[index] == "," || index == test_name.len() - 1) begin
+        test_list.push_back(name);
+        name = "";
+      end
+    end
+    foreach (test_list[index]) begin
+      // only these start from whatever state the test before them left
+      if (index > 0 && !(test_list[index] inside {"singletons", "wake"}))
+        fail($sformatf("test %s must come first in the list %s", test_list[index], test_name));
+      case (test_list[index])
+        "workload": test_workload();
+        "idle": test_idle();
+        "config": test_config();
+        "limits": test_limits();
+        "backpressure": test_backpressure();
+        "batches": test_batches();
+        "review": test_review();
+        "resets_core": test_resets_core();
+        "resets_apb": test_resets_apb();
+        "resets_both": test_resets_both();
+        "tree_model": test_tree_model();
+        "surface": test_surface();
+        "singletons": test_singletons();
+        "wake": test_wake();
+        default: fail($sformatf("unknown test %s", test_list[index]));
+      endcase
+      wait_quiet();
+    end
+    if (test_list.size() == 0) fail("no test named");
     if (!finished) begin
       $display("%0d points, %0d batches checked, %0d points lost to core resets", points_taken, trailers_taken, lost_points);
       finished = 1'b1;
