@@ -51,18 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=idle +seed=2",
-      "+test=resets_core +seed=3",
-      "+test=resets_apb +seed=4",
-      "+test=resets_both +seed=5",
-      "+test=limits +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=config +seed=8",
-      "+test=batches +seed=9",
-      "+test=review +seed=10",
-      "+test=tree_model +seed=11",
-      "+test=surface +seed=12"
+      "+test=workload +seed=1 +a1",
+      "+test=idle,wake +seed=2 +a1",
+      "+test=resets_core +seed=3 +a1",
+      "+test=resets_apb +seed=4 +a1",
+      "+test=resets_both +seed=5 +a1",
+      "+test=limits +seed=6 +a1",
+      "+test=backpressure +seed=7 +a1",
+      "+test=config +seed=8 +a1",
+      "+test=batches +seed=9 +a1",
+      "+test=review,singletons +seed=10 +a1",
+      "+test=tree_model +seed=11 +a1",
+      "+test=surface +seed=12 +a1"
     ]
   },
   "spec": "doc/specification.rst",
