@@ -436,8 +436,11 @@ Power grid
 M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch feed the top's cells.
 M7 straps (0.544 um, 10.8 um pitch) cross the spine and the ends, and each
 tile carries M7 straps of its own, set 2 um in from its west edge, so that no
-strap lands half over the end of a tile's M6 supply pin. M8 (1.6 um, 21.6 um
-pitch) and M9 (1.6 um, 43.2 um pitch) form the mesh over the whole die. The
+strap lands half over the end of a tile's M6 supply pin. M8 (1.6 um wide, each
+rail every 5.4 um) and M9 (2.0 um wide, each rail every 21.6 um) form the
+mesh over the whole die, with 1 um between straps, as straps over 1 um wide
+need. With the feed points below, the tiles' current spreading from the
+points through M9 and M8 takes most of the drop. The
 cut pitches are 0.08 um for V6 and V7 and 0.114 um for V8.
 
 The M9 straps are the top's supply pins. The block is fed from above at its

@@ -2,7 +2,7 @@ VDS_A1_SOURCE ?= $(VDS_ROOT_DIR)/rtl
 VDS_A1_PATCH ?= $(VDS_ROOT_DIR)/eco/a1/rtl.patch
 VDS_A1_DIR ?= $(VDS_ROOT_DIR)/build/a1
 
-.PHONY: a1-rtl a1-wake a1-test
+.PHONY: a1-rtl a1-wake a1-test a1-bench-probe
 
 # A hunk that needs an offset or fuzz fails as well, because the patch must
 # meet the frozen A0 RTL line for line. Only the tile's sources may change.
@@ -31,3 +31,8 @@ a1-wake: a1-rtl
 
 a1-test:
 	bash $(VDS_ROOT_DIR)/tests/a1/run.sh
+
+# the probe build on the A1 RTL with the A1 runs: the wake after every idle
+# stretch and the gate closed inside an open batch
+a1-bench-probe: a1-rtl
+	bash $(VDS_ROOT_DIR)/scripts/bench_probe.sh $(VDS_A1_DIR)/bench_probe $(VDS_A1_DIR)/rtl design_a1.json

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: bench_probe.sh OUT_DIR [RTL_DIR]
+# usage: bench_probe.sh OUT_DIR [RTL_DIR [DESIGN_JSON]]
 set -u
 fail() {
   echo "bench-probe FAIL: $*"
@@ -10,6 +10,7 @@ fail() {
 out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${2:-$root/rtl}
+design_json=${3:-design.json}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 threads=${VDS_PROBE_THREADS:-4}
 mkdir -p "$out" || fail "cannot make $out"
@@ -21,16 +22,16 @@ for tool in verilator python3 timeout; do
 done
 
 # sources and runs as design.json names them, the RTL taken from RTL_DIR
-lists=$(cd "$root" && python3 - "$rtl" <<'PY'
+lists=$(cd "$root" && python3 - "$rtl" "$design_json" <<'PY'
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 print(" ".join(os.path.join(sys.argv[1], os.path.basename(name)) for name in design["files"]))
 print(" ".join(design["bench"]["files"]))
 print(design["clocks"][0]["period_ns"])
 for plusargs in design["bench"]["plusargs"]:
     print(plusargs)
 PY
-) || fail "cannot read design.json"
+) || fail "cannot read $design_json"
 sources=$(sed -n 1p <<< "$lists")
 bench=$(sed -n 2p <<< "$lists")
 period=$(sed -n 3p <<< "$lists")
