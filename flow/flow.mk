@@ -137,7 +137,7 @@ $(VDS_TILE)/stamps/route.sha256: vds-flow-force $(VDS_TILE)/stamps/grt.sha256
 $(VDS_TILE)/stamps/final.sha256: vds-flow-force $(VDS_TILE)/stamps/route.sha256
 	$(call vds_sums,$(VDS_TILE_FINAL_IN))
 $(VDS_TILE)/stamps/eco.sha256: vds-flow-force $(VDS_TILE)/stamps/final.sha256
-	$(call vds_sums,$(VDS_TILE_ECO_IN),threads $(VDS_THREADS) $(VDS_ECO_SETTINGS))
+	$(call vds_sums,$(VDS_TILE_ECO_IN),threads $(VDS_ROUTE_THREADS) $(VDS_ECO_SETTINGS))
 $(VDS_TILE)/stamps/views.sha256: vds-flow-force $(VDS_TILE)/stamps/eco.sha256
 	$(call vds_sums,$(VDS_TILE_ROUTED_VIEWS_IN))
 $(VDS_TOP)/stamps/synth.sha256: vds-flow-force $(filter %.sha256,$(VDS_TILE_VIEWS_IN))
@@ -226,7 +226,7 @@ vds_eco_corner = $(vds_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_corner.tcl RUN_LO
 
 $(VDS_TILE)/stamps/eco.done: $(VDS_TILE)/stamps/eco.sha256 | $(VDS_TILE)/stamps/final.done
 	rm -rf $(VDS_TILE_ECO)
-	$(vds_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(vds_eco) NUM_CORES=$(VDS_ROUTE_THREADS) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  VDS_ECO_SOURCE=$(VDS_TILE_RESULTS) $(VDS_ECO_SETTINGS)
 	$(vds_eco) do-6_report
 	cp $(VDS_TILE_ECO)/6_1_fill.sdc $(VDS_TILE_ECO)/6_final.sdc

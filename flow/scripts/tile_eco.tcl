@@ -63,7 +63,16 @@ if {[file exists $spares_script]} {
 # again, which is why the round is judged on the extracted result.
 repair_design -slew_margin $::env(VDS_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -verbose
+
+# Shift paths (QN straight into the next SI) take the smaller margin of the
+# tree stage. At the full margin, 636 of them in the crowded south strip took
+# 663 hold buffers on run tile-route-4, and the router then stopped at 1,775
+# violations there.
+set shift_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==SI"]
+set_false_path -hold -to $shift_pins
 repair_timing -hold -hold_margin $::env(VDS_ECO_HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -to $shift_pins
+repair_timing -hold -hold_margin $::env(VDS_SHIFT_HOLD_MARGIN) -verbose
 report_eco_timing "after repair, before routing"
 
 # legalize new and resized cells only
