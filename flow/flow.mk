@@ -57,7 +57,12 @@ VDS_TILE_GRT_IN = $(VDS_TILE)/stamps/cts.sha256 $(VDS_ROOT_DIR)/flow/vds_tile/ro
 VDS_TILE_ROUTE_IN = $(VDS_TILE)/stamps/grt.sha256
 VDS_TILE_FINAL_IN = $(VDS_TILE)/stamps/route.sha256 $(addprefix $(VDS_SCRIPTS)/,tile_corner.tcl layout_image.tcl)
 VDS_TILE_ECO_IN = $(VDS_TILE)/stamps/final.sha256 $(VDS_SCRIPTS)/tile_eco.tcl $(wildcard $(VDS_SCRIPTS)/tile_eco_spares.tcl)
-VDS_TILE_ROUTED_VIEWS_IN = $(VDS_TILE)/stamps/eco.sha256 $(VDS_SCRIPTS)/tile_views.tcl
+# The tile's views and sign-off take the routed tile of this variant: eco
+# after a round of make tile-eco, base when no round is taken. The rounds on
+# run tile-route-4 did not converge in the router (runs/closure.rst).
+VDS_TILE_FINAL_VARIANT := base
+VDS_TILE_FINAL_STAGE := $(if $(filter eco,$(VDS_TILE_FINAL_VARIANT)),eco,final)
+VDS_TILE_ROUTED_VIEWS_IN = $(VDS_TILE)/stamps/$(VDS_TILE_FINAL_STAGE).sha256 $(VDS_SCRIPTS)/tile_views.tcl
 
 # The top reads the tile through its hand-off views: LEF, one Liberty file a
 # corner, GDS, netlist, SDC and SPEF, gathered in $(VDS_TILE)/views. By
@@ -138,8 +143,8 @@ $(VDS_TILE)/stamps/final.sha256: vds-flow-force $(VDS_TILE)/stamps/route.sha256
 	$(call vds_sums,$(VDS_TILE_FINAL_IN))
 $(VDS_TILE)/stamps/eco.sha256: vds-flow-force $(VDS_TILE)/stamps/final.sha256
 	$(call vds_sums,$(VDS_TILE_ECO_IN),threads $(VDS_ROUTE_THREADS) $(VDS_ECO_SETTINGS))
-$(VDS_TILE)/stamps/views.sha256: vds-flow-force $(VDS_TILE)/stamps/eco.sha256
-	$(call vds_sums,$(VDS_TILE_ROUTED_VIEWS_IN))
+$(VDS_TILE)/stamps/views.sha256: vds-flow-force $(VDS_TILE)/stamps/$(VDS_TILE_FINAL_STAGE).sha256
+	$(call vds_sums,$(VDS_TILE_ROUTED_VIEWS_IN),variant $(VDS_TILE_FINAL_VARIANT))
 $(VDS_TOP)/stamps/synth.sha256: vds-flow-force $(filter %.sha256,$(VDS_TILE_VIEWS_IN))
 	$(call vds_sums,$(VDS_TOP_SYNTH_IN))
 $(VDS_TOP)/stamps/place.sha256: vds-flow-force $(VDS_TOP)/stamps/synth.sha256
@@ -238,20 +243,22 @@ $(VDS_TILE)/stamps/eco.done: $(VDS_TILE)/stamps/eco.sha256 | $(VDS_TILE)/stamps/
 	  VDS_IMAGE_RESOLUTION=0.1 openroad -no_init -threads $(VDS_THREADS) -exit $(VDS_SCRIPTS)/layout_image.tcl
 	touch $@
 
-# hand-off views of the routed tile after its ECO, in place of the placed ones
-vds_routed_view = $(vds_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=routed_views_$(1) \
-  CORNERS=$(1) VDS_VIEW_SOURCE=6_final VDS_VIEW_SPEF=$(VDS_TILE_ECO)/vds_tile_$(1).spef VDS_TIMING_VIEW=1
+# hand-off views of the routed tile, in place of the placed ones
+VDS_TILE_FINAL_DIR := $(VDS_FLOW_BUILD)/vds_tile/results/asap7/vds_tile/$(VDS_TILE_FINAL_VARIANT)
+vds_routed_view = $(call vds_orfs,vds_tile) FLOW_VARIANT=$(VDS_TILE_FINAL_VARIANT) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_views.tcl \
+  RUN_LOG_NAME_STEM=routed_views_$(1) CORNERS=$(1) VDS_VIEW_SOURCE=6_final \
+  VDS_VIEW_SPEF=$(VDS_TILE_FINAL_DIR)/vds_tile_$(1).spef VDS_TIMING_VIEW=1
 
-$(VDS_TILE)/stamps/views.done: $(VDS_TILE)/stamps/views.sha256 | $(VDS_TILE)/stamps/eco.done
+$(VDS_TILE)/stamps/views.done: $(VDS_TILE)/stamps/views.sha256 | $(VDS_TILE)/stamps/$(VDS_TILE_FINAL_STAGE).done
 	$(call vds_routed_view,slow)
 	$(call vds_routed_view,fast)
 	$(call vds_routed_view,typ)
-	cp $(VDS_TILE_ECO)/6_final.v $(VDS_TILE_ECO)/vds_tile.v
-	cp $(VDS_TILE_ECO)/6_final.sdc $(VDS_TILE_ECO)/vds_tile.sdc
+	cp $(VDS_TILE_FINAL_DIR)/6_final.v $(VDS_TILE_FINAL_DIR)/vds_tile.v
+	cp $(VDS_TILE_FINAL_DIR)/6_final.sdc $(VDS_TILE_FINAL_DIR)/vds_tile.sdc
 	rm -rf $(VDS_TILE)/views && mkdir -p $(VDS_TILE)/views
-	cp $(addprefix $(VDS_TILE_ECO)/,vds_tile.lef vds_tile.v vds_tile.sdc \
+	cp $(addprefix $(VDS_TILE_FINAL_DIR)/,vds_tile.lef vds_tile.v vds_tile.sdc \
 	  $(foreach corner,slow fast typ,vds_tile_$(corner).lib vds_tile_$(corner).spef)) $(VDS_TILE)/views/
-	cp $(VDS_TILE_ECO)/6_final.gds $(VDS_TILE)/views/vds_tile.gds
+	cp $(VDS_TILE_FINAL_DIR)/6_final.gds $(VDS_TILE)/views/vds_tile.gds
 	touch $@
 
 # top

@@ -1,11 +1,11 @@
 include = "signoff/vds_tile.limits.toml"
 design = "designs/vds_tile.json"
 
-# The flow's last stage is the ECO round (variant eco). The routed tile
-# before it (variant base) is the one that the top's views came from in run
-# top-route-7, and is judged with -D variant=base.
+# The routed tile is judged as the flow leaves it (variant base). A round of
+# make tile-eco writes variant eco, judged with -D variant=eco; the rounds on
+# run tile-route-4 did not route clean and are not taken.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/vds_tile/results/1_synth.v"
