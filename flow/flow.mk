@@ -84,7 +84,10 @@ VDS_TILE_INSERTION := view
 else
 $(error VDS_TILE_VIEWS_STAGE is placed or routed, not $(VDS_TILE_VIEWS_STAGE))
 endif
-vds_top_orfs = $(call vds_orfs,vds_top) VDS_TILE_VIEWS=$(VDS_TILE_VIEWS) VDS_TILE_INSERTION=$(VDS_TILE_INSERTION)
+# The stock metrics step's power report crashed OpenSTA after the top's
+# global route (signal 11 in its activity search), and it changes nothing in
+# the design, so the top skips it.
+vds_top_orfs = $(call vds_orfs,vds_top) VDS_TILE_VIEWS=$(VDS_TILE_VIEWS) VDS_TILE_INSERTION=$(VDS_TILE_INSERTION) SKIP_REPORT_METRICS=1
 
 # top inputs by stage
 VDS_TOP_SYNTH_IN = $(VDS_TILE_VIEWS_IN) $(VDS_TOP_JSON) \
