@@ -127,12 +127,16 @@ proc ::vds_corridor::walk {node points master step} {
   return [list $net $x $y $carry]
 }
 
-# repair buffers that a rebuilt tree may remove
+# Repair buffers that a rebuilt tree may remove. A buffer that drives a port
+# stays, since destroying its output net destroys the port with it: a rebuild
+# took scan_out[6] off the top on run top-route-8, and the SDC writer then
+# crashed on the port's output delay.
 proc ::vds_corridor::removable {inst} {
   if {$inst eq "NULL"} { return 0 }
   set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master]
-    && [regexp {(^|/)(place|wire|rebuffer|split)[0-9]+$} [$inst getName]]}]
+  if {![string match BUF* $master] || ![regexp {(^|/)(place|wire|rebuffer|split)[0-9]+$} [$inst getName]]} { return 0 }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output eq "NULL" || [llength [$output getBTerms]] == 0}]
 }
 
 proc ::vds_corridor::driver {net} {
