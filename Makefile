@@ -8,6 +8,7 @@ all: ci
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/a1.mk
 
 model:
 	$(MAKE) -C model

@@ -1,0 +1,62 @@
+include = "signoff/vds_tile.limits.toml"
+design = "designs/vds_tile_a1.json"
+
+# Revision A1 is a metal-only ECO on the A0 tile's ECO stage (variant eco),
+# built as the flow variant a1 by make tile-a1.
+[vars]
+variant = "a1"
+start = "build/flow/vds_tile/results/asap7/vds_tile/eco/6_final.odb"
+
+# No stage synthesizes the A1 RTL yet, so synth is the A0 netlist, and
+# equiv fails on the revision's own changes until it is replaced.
+[files]
+synth = "build/flow/vds_tile/results/1_synth.v"
+odb = "build/flow/vds_tile/results/asap7/vds_tile/$variant/6_final.odb"
+gds = "build/flow/vds_tile/results/asap7/vds_tile/$variant/6_final.gds"
+
+# Spares change connections only, so pins, placement and every layer below
+# the routing stay as in A0, and so does the clock tree.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+# Scan flops replace the plain ones at the floorplan and are stitched after
+# global placement, so the synthesized netlist has the scan ports but no
+# chains. Spare flops join the chains after global placement too.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching are done on the placed database"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vds_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vds_tile.shift.sdc"]
+
+# Tile budgets: every port meets a register just inside the pin, and 40% of
+# the period on each side is left to the spine register and wire at the top.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -127,6 +127,9 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-final`, `make top-final` | the flow of each level to GDS |
 | `make tile-eco` | one ECO round on the routed tile (slew, setup and hold repair, reroute), written as the flow variant `eco`, which the tile's views and sign-off read |
 | `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, long nets rebuilt with repeaters along the spine and side strips, reroute), written as the flow variant `eco`, which the top's sign-off and the routed-top checks read |
+| `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile's ECO stage, written as the flow variant `a1`, and its hand-off views in `views_a1` |
+| `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
+| `make checks-a1` | the spare gates of each A1 change (at most 30, and no cell added, removed, moved or resized) and the layer XOR of the A1 tile against A0, with their failing-input tests |
 | `make signoff` | `signoff run` on both levels |
 | `make scan-sim-tile`, `make scan-sim-top` | shift simulation of every scan chain of the placed netlist, which also fails on any flop off the chains other than a synchronizer first stage |
 | `make reset-4state` | four-state reset run of the top's RTL in Icarus |
