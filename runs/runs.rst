@@ -280,6 +280,66 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`flat_timing`
+   * - top-trial-8
+     - vds_top
+     - global route on tile-route-2's views: corridor repeaters, test_mode tree, clock splits and spares in the base flow
+     - +8.6 (global-route parasitics)
+     - 0
+     - +12.9
+     - 0
+     - not routed
+     - 
+     - :doc:`closure`
+   * - tile-route-4
+     - vds_tile
+     - routed to GDS and views (taken): arbiter clear gated in the module, ICGx4 root gate, memory clocks one buffer up
+     - -42.1
+     - -1,635
+     - -4.8 (FF)
+     - 0
+     - 0
+     - 5,968
+     - :doc:`closure`
+   * - tile-eco-4
+     - vds_tile
+     - ECO round on tile-route-4, router stopped (not taken)
+     - +0.2 (placement parasitics)
+     - 
+     - +10.0
+     - 
+     - 1,775
+     - 
+     - :doc:`closure`
+   * - tile-eco-5
+     - vds_tile
+     - ECO round with the shift links at 5 ps, router stopped (not taken)
+     - +0.2 (placement parasitics)
+     - 
+     - +5.0
+     - 
+     - 1,326
+     - 
+     - :doc:`closure`
+   * - tile-route-5
+     - vds_tile
+     - separate build: chains ordered by clock leaf, 40 ps setup margin, 20% slew margin; routed, not yet taken
+     - -16.1
+     - -50
+     - -4.4 (FF)
+     - 0
+     - 0
+     - 5,888
+     - :doc:`closure`
+   * - top-route-8
+     - vds_top
+     - TOP8STAGE
+     - TOP8WNS
+     - TOP8TNS
+     - TOP8HOLD
+     - 0
+     - TOP8DRC
+     - 
+     - :doc:`closure`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and
