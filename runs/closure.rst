@@ -119,7 +119,56 @@ views, so tile-route-5 is not yet taken. Its sign-off was not run.
 Top
 ---
 
-RESULTS_TOP
+The top's fixes went into the base flow and were judged at global routing
+first, in a trial on tile-route-2's views (top-trial-8: setup +8.6 ps, hold
++12.9 ps, no overflow), then in the chain on tile-route-4's views.
+
+- Long nets: after the tree, each repair-buffer tree whose net spans more
+  than 120 um and sees more than 250 ps of slew is rebuilt with repeaters
+  along the spine and the side strips (lanes across the spine, a repeater
+  every 80 um), and only the repeaters are legalized, before global routing.
+  On top-route-8, 188 of 310 long trees were rebuilt with 1,452 repeaters.
+  A rebuild first destroyed a buffer's output net that carried the port
+  ``scan_out[6]``, and OpenSTA then crashed in the metrics step and in the
+  SDC writer. Buffers that drive a port now stay.
+- ``test_mode`` gets a tree by location like ``scan_en``, a lone pin waiting
+  for the next, larger bin: 73 pins, 45 buffers.
+- Register clock pins more than 40 um from their leaf buffer get a buffer of
+  their own before the tree is balanced: 23 leaf nets split.
+- Spares: 51 clusters of eleven cells and a tie on a 25.6 um grid over the
+  free rows, 1.40% of the cell area at placement, each spare flop stitched
+  ahead of its nearest scan flop. The spare check now traces the top's
+  chains through the tiles and counts only spots on rows.
+
+=================================  ===============  ===============
+figure                             top-route-7      top-route-8
+=================================  ===============  ===============
+setup WNS, SS, extracted           -211.1 ps        -40.5 ps
+crossings (path delay group)       -211.1 ps        +358.8 ps
+hold WNS, FF, extracted            -19.4 ps         -11.9 ps
+hold TNS, FF                       -535.5 ps        -211.5 ps
+setup after global routing         n/a              +0.4 ps
+hold buffers after the tree        7,695            8,249
+hold buffers after global routing  243              412
+clock delay buffers                912              924
+tile clock pins, SS                about 450 ps     523 to 536 ps
+detailed route                     0, 63 min        0, 74 min
+=================================  ===============  ===============
+
+The worst setup paths end in the quantizer's adder words
+(``u_quant/gen_axis[1].sum_word[29]``, -40.5 ps) and the merge's pick data
+(-24.0 ps). The worst hold path ends at ``u_quant/head_data[28]`` (-11.9 ps),
+among the west gates, whose registers are clocked at 791 to 893 ps against a
+mean of 877 ps.
+
+The tile's insertion fell from 431 to 359 ps in its slow view, but the top
+balances every branch to its latest one, and that is a branch of its own at
+about 880 ps. The tile pins were therefore delayed to 523 to 536 ps, and the
+delay and hold buffers did not fall. Finding and shortening that branch is
+the next step for the top's hold buffers.
+
+DRT-1231 did not occur in the base route. It stopped only the ECO routes of
+the previous round, which no longer run.
 
 Static IR drop
 --------------

@@ -332,12 +332,12 @@ slack here is an estimate. Overflow is the global router's final figure.
      - :doc:`closure`
    * - top-route-8
      - vds_top
-     - TOP8STAGE
-     - TOP8WNS
-     - TOP8TNS
-     - TOP8HOLD
+     - routed to GDS on tile-route-4's views: corridor repeaters, test_mode tree, clock splits and spares in the base flow
+     - -40.5
+     - -482.5
+     - -11.9 (FF)
      - 0
-     - TOP8DRC
+     - 0
      - 
      - :doc:`closure`
 
