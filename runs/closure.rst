@@ -150,7 +150,7 @@ hold TNS, FF                       -535.5 ps        -211.5 ps
 setup after global routing         n/a              +0.4 ps
 hold buffers after the tree        7,695            8,249
 hold buffers after global routing  243              412
-clock delay buffers                912              924
+clock delay buffers                939              924
 tile clock pins, SS                about 450 ps     523 to 536 ps
 detailed route                     0, 63 min        0, 74 min
 =================================  ===============  ===============
