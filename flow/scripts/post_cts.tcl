@@ -53,6 +53,12 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Chains were stitched by location before the tree. Ordered again by clock
+# leaf, neighbours share a leaf, and a shift link sees no skew between leaves.
+# On run tile-route-4 the shift links held the fast corner's 45 hold misses
+# after routing, all in the south strip.
+source $::env(VDS_ROOT)/flow/scripts/top_scan_order.tcl
+
 # Port budgets follow the built tree, so the constraints are read again before
 # timing repair.
 set ::clock_tree_built 1

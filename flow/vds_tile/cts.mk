@@ -10,7 +10,10 @@ export CTS_BUF_LIST       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(VDS_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup fell by 43 ps from global to detailed routing on run tile-route-4
+# (+1.3 to -42.1 ps), so repair after the tree and after global routing aims
+# that much higher.
+export SETUP_SLACK_MARGIN = 40
 export VDS_LEGAL_REACH    = 27 54
 export VDS_SCAN_ENABLE_FANOUT = 48
 export VDS_SCAN_ENABLE_BINS = 10 30 60 120
