@@ -51,7 +51,7 @@ VDS_TILE_PLACE_IN = $(VDS_TILE)/stamps/floorplan.sha256 $(VDS_ROOT_DIR)/flow/vds
   $(addprefix $(VDS_SCRIPTS)/,tile_pins.tcl scan_stitch.tcl clock_root.tcl spares.tcl place_repair.tcl layout_image.tcl)
 VDS_TILE_ABSTRACT_IN = $(VDS_TILE)/stamps/place.sha256 $(VDS_SCRIPTS)/tile_views.tcl
 VDS_TILE_CTS_IN = $(VDS_TILE)/stamps/place.sha256 $(VDS_ROOT_DIR)/flow/vds_tile/cts.mk \
-  $(addprefix $(VDS_SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl)
+  $(addprefix $(VDS_SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl top_scan_order.tcl)
 VDS_TILE_GRT_IN = $(VDS_TILE)/stamps/cts.sha256 $(VDS_ROOT_DIR)/flow/vds_tile/route.mk \
   $(VDS_SCRIPTS)/tile_grt.tcl
 VDS_TILE_ROUTE_IN = $(VDS_TILE)/stamps/grt.sha256
