@@ -145,15 +145,19 @@ Second round
        ``pt_last``, is a
        term of the root enable in A0.
      - wake term built in A0 and held to two cycles after every beat by the
-       probe build of the testbench (``make bench-probe``, see DR25); the A1
-       change is not built yet
+       probe build of the testbench (``make bench-probe``, see DR25); on the
+       A1 RTL, the tile wake bench (``make a1-wake``, 2 cycles) and the probe
+       build with the A1 runs (``make a1-bench-probe``: 12 runs pass, and
+       point beats inside an open batch meet a closed gate and wake it)
    * - DR15
      - If ``vx_last`` rode on the last voxel record, the A1 singleton filter
        would remove it and hang the merge.
      - medium
      - ``vx_last`` is always a beat of its own, sent after the walk, also for
        an empty tile.
-     - bench ``review`` and ``batches`` with empty tiles (trailers arrive)
+     - bench ``review`` and ``batches`` with empty tiles (trailers arrive);
+       A1 bench run ``review,singletons`` with singletons last and a tile of
+       singletons only, on the A1 RTL (passes)
 
 Third round
 -----------
