@@ -41,18 +41,21 @@ node arbiter's clear gating (runs/closure.rst).
 | tile slew | 0.32 ns at SS | 30 pins of `u_table` over, worst 0.404 ns (the arbiter's 92-load constant net is gone) | tile-route-4 (sign-off) |
 | tile detailed route | no violation | 0 | tile-route-4 |
 | tile clock insertion, SS | as low as the tree allows | registers 363 to 462 ps, mean 388 ps; memories 373 to 408 ps (431 ps mean on tile-route-2's views) | `make clock-tree-tile` on tile-route-4 |
-| top setup WNS, SS, extracted | 0 | -40.5 ps (TNS -0.48 ns) on the quantizer's sum words and the merge's pick data; the snapshot crossings meet their bound by +358.8 ps (-211.1 ps on top-route-7) | top-route-8 (flow's final report) |
-| top hold WNS, FF | 0 | -11.9 ps (TNS -0.21 ns) on `u_quant/head_data` (-19.4 ps on top-route-7) | top-route-8 (flow's final report) |
+| top setup WNS, SS, extracted | 0 | -40.5 ps (40 endpoints, TNS -0.47 ns) on the quantizer's sum words and the merge's pick data; the snapshot crossings meet their bound by +358.8 ps (-211.1 ps on top-route-7) | top-route-8 (sign-off slack, and the flow's final report) |
+| top hold WNS | 0 | FF -9.4 ps (37 endpoints), SS -8.1 ps (3), TT -0.5 ps (1), all around `u_quant` (-19.4 ps at FF on top-route-7) | top-route-8 (sign-off slack) |
+| top slew | 0.32 ns | 27 pins over at SS, all inputs of the scan-enable tree's trunk buffers (4.25 ns); the `test_mode` pins pass (352 over, 5.69 ns, on top-route-7) | top-route-8 (sign-off electrical) |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | one quantizer port register 67.7 ps early, one quantizer clock pin at 81.9 ps; the far spine pins of top-route-7 pass | top-route-8 (sign-off clocks) |
 | top detailed route | no violation | 0 | top-route-8 |
 | top hold buffers | as few as the paths need | 8,249 after the tree and 412 after global routing (7,695 and 243 on top-route-7) | top-route-8 |
 | static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.255%, VSS 0.247% (tile-eco-3, fed over its M6 pins); top at the specification's feed points: see the top's sign-off row | tile `signoff run`; runs/closure.rst |
-| SLVT share | at most 32% per level | tile 0.1% | `make slvt-share-tile` on tile-route-4 |
+| SLVT share | at most 32% per level | tile 0.1%, top 0.5% | `make slvt-share-tile`, `make slvt-share-top` on tile-route-4, top-route-8 |
 | idle standard-cell power | at most 15% of full load | tile 3.12% (2.62 of 83.90 mW, eight tiles, TT) | `make idle-power-tile` on tile-route-4 |
 | tile spare cells | 2% of cell area, flops on chains, spread | 2.53%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-route-4 |
-| top spare cells | 1% of cell area | 1.40% at placement (51 clusters on a 25.6 um grid) | top-route-8 placement |
+| top spare cells | 1% of cell area, flops on chains, spread | 1.09% of the routed cell area (1.40% at placement), every spare flop on a chain, farthest free spot 35.2 um from a spare gate on a 25.6 um grid | `make spare-check-top` on top-route-8 |
+| top scan shift | every chain | 17 of 17 chains, 5,705 of 5,705 top flops and 5,330 of 5,330 in each tile | `make scan-sim-top` on top-route-8 |
 | tile scan shift | every chain | 4 of 4 chains, 5,330 of 5,330 flops | `make scan-sim-tile` on tile-route-4 |
 | sign-off, tile | SIGNOFF PASS | running at this commit; of the checks reported so far (lock, placement, grid, size, structure, design, lvs, crossings, parasitics, corners, equiv) every one passes, and slack and electrical are open as listed | tile `signoff run --record` on tile-route-4 at commit 3fc263e |
-| sign-off, top | SIGNOFF PASS | running at this commit (layout, timing, power and IR checks first; drc after them) | top `signoff run` on top-route-8 |
+| sign-off, top | SIGNOFF PASS | not signed off. Run by parts on top-route-8: placement, size, structure, grid, equiv, crossings, parasitics, corners, macros, lvs, constrained, exceptions and sdc pass; slack, electrical and clocks are open as listed; routing, power, IR and drc were running at this commit; the RTL-level checks (bench, coverage, mutants, rtl, gatesim) were not rerun on this database | top `signoff run --only` on top-route-8, commit 2cb8d4b |
 | revision A1 | both changes, at most 30 spare gates each | RTL patch and bench pass; metal ECO stage and checks built; A1 run on the A0 tile: running at this commit | runs/closure.rst |
 | CI | about 20 minutes | running from a fresh clone of commit 2cb8d4b at this commit; the last full run (commit ac61213) passed in 39 minutes | `.ci/run` from a fresh clone |
 
