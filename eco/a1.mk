@@ -1,5 +1,5 @@
-VDS_A1_SOURCE ?= $(VDS_ROOT_DIR)/rtl
-VDS_A1_PATCH ?= $(VDS_ROOT_DIR)/eco/a1/rtl.patch
+VDS_A1_RTL_SOURCE ?= $(VDS_ROOT_DIR)/rtl
+VDS_A1_RTL_PATCH ?= $(VDS_ROOT_DIR)/eco/a1/rtl.patch
 VDS_A1_DIR ?= $(VDS_ROOT_DIR)/build/a1
 
 .PHONY: a1-rtl a1-wake a1-test a1-bench-probe
@@ -8,17 +8,17 @@ VDS_A1_DIR ?= $(VDS_ROOT_DIR)/build/a1
 # meet the frozen A0 RTL line for line. Only the tile's sources may change.
 a1-rtl:
 	@rm -rf $(VDS_A1_DIR)/rtl && mkdir -p $(VDS_A1_DIR)/rtl
-	@cp $(VDS_A1_SOURCE)/*.v $(VDS_A1_DIR)/rtl/
+	@cp $(VDS_A1_RTL_SOURCE)/*.v $(VDS_A1_DIR)/rtl/
 	@tile=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VDS_ROOT_DIR)/designs/vds_tile.json); \
-	  targets=$$(sed -n 's|^+++ b/||p' $(VDS_A1_PATCH)); \
-	  [ -n "$$targets" ] || { echo "a1-rtl FAIL: $(VDS_A1_PATCH) changes no file"; exit 1; }; \
+	  targets=$$(sed -n 's|^+++ b/||p' $(VDS_A1_RTL_PATCH)); \
+	  [ -n "$$targets" ] || { echo "a1-rtl FAIL: $(VDS_A1_RTL_PATCH) changes no file"; exit 1; }; \
 	  for file in $$targets; do \
 	    case " $$tile " in *" $$file "*) ;; *) echo "a1-rtl FAIL: $$file is not a source of the tile"; exit 1 ;; esac; \
 	  done
-	@cd $(VDS_A1_DIR) && patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -r - < $(VDS_A1_PATCH) > rtl.patch.log 2>&1; \
+	@cd $(VDS_A1_DIR) && patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -r - < $(VDS_A1_RTL_PATCH) > rtl.patch.log 2>&1; \
 	  status=$$?; cat rtl.patch.log; \
 	  if [ $$status != 0 ] || grep -q '^Hunk' rtl.patch.log; then \
-	    rm -rf rtl; echo "a1-rtl FAIL: $(VDS_A1_PATCH) does not apply cleanly to $(VDS_A1_SOURCE)"; exit 1; \
+	    rm -rf rtl; echo "a1-rtl FAIL: $(VDS_A1_RTL_PATCH) does not apply cleanly to $(VDS_A1_RTL_SOURCE)"; exit 1; \
 	  fi
 	@echo "a1-rtl PASS: $(VDS_A1_DIR)/rtl"
 

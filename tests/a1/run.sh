@@ -18,7 +18,7 @@ expect() {
   fi
 }
 apply() {
-  make --no-print-directory -C "$root" a1-rtl VDS_A1_DIR="$out/$1" VDS_A1_SOURCE="$2" VDS_A1_PATCH="$3"
+  make --no-print-directory -C "$root" a1-rtl VDS_A1_DIR="$out/$1" VDS_A1_RTL_SOURCE="$2" VDS_A1_RTL_PATCH="$3"
 }
 wake() {
   bash "$root/eco/a1/wake.sh" "$out/$1/wake" "$2" 2
