@@ -37,6 +37,34 @@ VDS_TOP_A1_START_BUILT =
 endif
 VDS_TOP_A1_IN = $(VDS_TOP_A1_START_IN) $(VDS_TILE)/stamps/a1_views.sha256
 
+# A1 synthesis, for the sign-off's equivalence check of the A1 tile. It takes
+# the tile's settings on the patched copy of the RTL and a work folder of its
+# own, so the A0 results stay as they are.
+VDS_TILE_A1_SYNTH := $(VDS_FLOW_BUILD)/vds_tile_a1
+VDS_TILE_A1_SYNTH_IN = $(VDS_ROOT_DIR)/designs/vds_tile_a1.json $(VDS_A1_RTL_PATCH) \
+  $(filter-out $(VDS_ROOT_DIR)/designs/vds_tile.json,$(VDS_TILE_SYNTH_IN))
+vds_a1_synth_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(VDS_ROOT_DIR)/flow/vds_tile/config.mk WORK_HOME=$(VDS_TILE_A1_SYNTH) \
+  NUM_CORES=$(VDS_THREADS) VDS_DESIGN_JSON=$(VDS_ROOT_DIR)/designs/vds_tile_a1.json
+
+.PHONY: tile-a1-synth
+tile-a1-synth: $(VDS_TILE_A1_SYNTH)/stamps/synth.done
+
+$(VDS_TILE_A1_SYNTH)/stamps/synth.sha256: vds-flow-force
+	$(call vds_sums,$(VDS_TILE_A1_SYNTH_IN))
+
+# a1-rtl rewrites the copy under build/a1 on every call, but the stamp alone
+# decides whether synthesis runs again
+$(VDS_TILE_A1_SYNTH)/stamps/synth.done: $(VDS_TILE_A1_SYNTH)/stamps/synth.sha256 | a1-rtl
+	$(vds_a1_synth_make) DONT_USE_CELLS='$(VDS_DONT_USE)' clean_synth
+	$(vds_a1_synth_make) DONT_USE_CELLS='$(VDS_SYNTH_DONT_USE)' synth
+	mkdir -p $(VDS_TILE_A1_SYNTH)/results
+	cp $(VDS_TILE_A1_SYNTH)/results/asap7/vds_tile/base/1_2_yosys.v $(VDS_TILE_A1_SYNTH)/results/1_synth.v
+	$(vds_a1_synth_make) DONT_USE_CELLS='$(VDS_DONT_USE)' run RUN_SCRIPT=$(VDS_SCRIPTS)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=synth_report VDS_REPORT_DB=1_synth.odb VDS_REPORT_SDC=1_synth.sdc \
+	  > $(VDS_TILE_A1_SYNTH)/synth_report.txt
+	touch $@
+
 .PHONY: tile-a1 tile-a1-views top-a1 checks-a1 a1-spare-check a1-spare-check-test a1-xor a1-xor-top a1-xor-test
 
 tile-a1: $(VDS_TILE)/stamps/a1.done

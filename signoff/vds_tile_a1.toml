@@ -8,10 +8,10 @@ design = "designs/vds_tile_a1.json"
 variant = "a1"
 start = "build/flow/vds_tile/results/asap7/vds_tile/base/6_final.odb"
 
-# No stage synthesizes the A1 RTL yet, so synth is the A0 netlist, and
-# equiv fails on the revision's own changes until it is replaced.
+# synth is the A1 RTL synthesized with the tile's settings (make
+# tile-a1-synth)
 [files]
-synth = "build/flow/vds_tile/results/1_synth.v"
+synth = "build/flow/vds_tile_a1/results/1_synth.v"
 odb = "build/flow/vds_tile/results/asap7/vds_tile/$variant/6_final.odb"
 gds = "build/flow/vds_tile/results/asap7/vds_tile/$variant/6_final.gds"
 
