@@ -60,13 +60,17 @@ done
 guards=$(grep -ho '`ifdef _udp_def_[a-z0-9_]*' "${cells[@]}" | sort -u | sed 's/^`ifdef /+define+/')
 
 # top RTL around the tile netlist: every source of the top but the tile's own
-sources=$(cd "$root" && python3 - <<'PY'
-import json, re
-top = json.load(open("design.json"))
-tile = json.load(open("designs/vds_tile.json"))
+# A revision names its own lists (design_a1.json and designs/vds_tile_a1.json
+# for A1), whose bench runs expect what the revised tile sends.
+design_json=${VDS_POWER_DESIGN:-design.json}
+tile_json=${VDS_POWER_TILE_DESIGN:-designs/vds_tile.json}
+sources=$(cd "$root" && python3 - "$design_json" "$tile_json" <<'PY'
+import json, re, sys
+top = json.load(open(sys.argv[1]))
+tile = json.load(open(sys.argv[2]))
 outside = [name for name in top["files"] if name not in tile["files"]]
 text = "".join(open(name).read() for name in outside)
-shared = [name for name in tile["files"] if name != "rtl/%s.v" % tile["top"]
+shared = [name for name in tile["files"] if name.split("/")[-1] != "%s.v" % tile["top"]
           and re.search(r"^\s*%s\b" % re.escape(name.split("/")[-1][:-2]), text, re.M)]
 print(" ".join(name for name in top["files"] if name in outside or name in shared))
 print(" ".join(top["bench"]["files"]))
@@ -74,13 +78,13 @@ for plusargs in top["bench"]["plusargs"]:
     if re.search(r"\+test=(workload|idle)\b", plusargs):
         print(plusargs)
 PY
-) || fail "cannot read design.json"
+) || fail "cannot read $design_json or $tile_json"
 rtl=$(sed -n 1p <<< "$sources")
 bench=$(sed -n 2p <<< "$sources")
 load_args=$(grep -E '\+test=workload( |$)' <<< "$sources" | head -1)
-idle_args=$(grep -E '\+test=idle( |$)' <<< "$sources" | head -1)
-[ -n "$load_args" ] || fail "design.json names no workload run"
-[ -n "$idle_args" ] || fail "design.json names no idle run"
+idle_args=$(grep -E '\+test=idle([ ,]|$)' <<< "$sources" | head -1)
+[ -n "$load_args" ] || fail "$design_json names no workload run"
+[ -n "$idle_args" ] || fail "$design_json names no idle run"
 
 # Only the gate netlists are traced. Their cells stand in scopes below them,
 # and the synthesized ones have names that begin with an underscore.
@@ -104,7 +108,7 @@ timeout 3600 verilator --binary --timing --trace-vcd --trace-underscore --timesc
   $guards "$out/trace.vlt" "${files[@]}" > "$out/build.log" 2>&1 || fail "build, see $out/build.log"
 
 # activity runs, cut at the end of their window, and whole runs for the verdict
-period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
 timeout 1800 "$out/obj/vds_power" $load_args +activity=$out/load.vcd +window=load +window_cycles=$load_cycles \
   +period_ns=$period > "$out/load.log" 2>&1 &
 load_pid=$!

@@ -128,6 +128,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-eco` | one ECO round on the routed tile (slew, setup and hold repair, reroute), written as the flow variant `eco`, which the tile's views and sign-off read |
 | `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, long nets rebuilt with repeaters along the spine and side strips, reroute), written as the flow variant `eco`, which the top's sign-off and the routed-top checks read |
 | `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile's ECO stage, written as the flow variant `a1`, and its hand-off views in `views_a1` |
+| `make tile-a1-synth` | synthesis of the A1 RTL (`make a1-rtl`) with the tile's settings, to `build/flow/vds_tile_a1/results/1_synth.v`, the netlist that the A1 sign-off's equivalence check compares with the A1 layout |
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
 | `make checks-a1` | the spare gates of each A1 change (at most 30, and no cell added, removed, moved or resized) and the layer XOR of the A1 tile against A0, with their failing-input tests |
 | `make signoff` | `signoff run` on both levels |
@@ -136,7 +137,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make slvt-share` | SLVT share of each placed level |
 | `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
 | `make flat-timing` | flat timing of both routed levels in OpenSTA at each corner and mode, beside each level timed alone |
-| `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT |
+| `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT; `VDS_POWER_DESIGN` and `VDS_POWER_TILE_DESIGN` name the design lists of a revision (`design_a1.json` and `designs/vds_tile_a1.json` for A1) |
 | `make rtl-freeze` | the RTL of both levels against the manifest written at freeze |
 | `make bench-probe` | every testbench run with probes in the tiles: the root gate's wake after each beat and the load of each node bank |
 | `make checks-test` | the failing-input tests of these checks |
