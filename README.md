@@ -54,10 +54,10 @@ node arbiter's clear gating (runs/closure.rst).
 | top spare cells | 1% of cell area, flops on chains, spread | 1.09% of the routed cell area (1.40% at placement), every spare flop on a chain, farthest free spot 35.2 um from a spare gate on a 25.6 um grid | `make spare-check-top` on top-route-8 |
 | top scan shift | every chain | 17 of 17 chains, 5,705 of 5,705 top flops and 5,330 of 5,330 in each tile | `make scan-sim-top` on top-route-8 |
 | tile scan shift | every chain | 4 of 4 chains, 5,330 of 5,330 flops | `make scan-sim-tile` on tile-route-4 |
-| sign-off, tile | SIGNOFF PASS | running at this commit; of the checks reported so far (lock, placement, grid, size, structure, design, lvs, crossings, parasitics, corners, equiv) every one passes, and slack and electrical are open as listed | tile `signoff run --record` on tile-route-4 at commit 3fc263e |
-| sign-off, top | SIGNOFF PASS | not signed off. Run by parts on top-route-8: placement, size, structure, grid, equiv, crossings, parasitics, corners, macros, lvs, constrained, exceptions and sdc pass; slack, electrical and clocks are open as listed; routing, power, IR and drc were running at this commit; the RTL-level checks (bench, coverage, mutants, rtl, gatesim) were not rerun on this database | top `signoff run --only` on top-route-8, commit 2cb8d4b |
-| revision A1 | both changes, at most 30 spare gates each | RTL patch and bench pass; metal ECO stage and checks built; A1 run on the A0 tile: running at this commit | runs/closure.rst |
-| CI | about 20 minutes | running from a fresh clone of commit 2cb8d4b at this commit; the last full run (commit ac61213) passed in 39 minutes | `.ci/run` from a fresh clone |
+| sign-off, tile | SIGNOFF PASS | not signed off; the run was still going when the session ended (mutants, gate-level simulation, DRC, IR). Of the checks reported (lock, placement, grid, size, structure, design, lvs, crossings, parasitics, corners, equiv) every one passes, and slack and electrical are open as listed | tile `signoff run --record` on tile-route-4 at commit 3fc263e |
+| sign-off, top | SIGNOFF PASS | not signed off. Run by parts on top-route-8: placement, size, structure, grid, equiv, crossings, parasitics, corners, macros, lvs, constrained, exceptions and sdc pass; slack, electrical and clocks are open as listed; routing, power, IR and drc were still running when the session ended and have no result; the RTL-level checks (bench, coverage, mutants, rtl, gatesim) were not rerun on this database | top `signoff run --only` on top-route-8, commit 2cb8d4b |
+| revision A1 | both changes, at most 30 spare gates each | RTL patch and bench pass (15 of 15 items); metal-only ECO on tile-route-4 (separate build): 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR: 9 layers differ, all metal or via; frozen 7 of 7 and equiv 6 of 6 pass against the synthesized A1 RTL; slack and electrical as A0's; not signed off, the A1 top not built | runs/closure.rst |
+| CI | about 20 minutes | a run from a fresh clone of commit 2cb8d4b was still in its function checks at -j 3 (16 GB free) when the session ended, so no time is measured; the last full run (commit ac61213) passed in 39 minutes | `.ci/run` from a fresh clone |
 
 
 Closed in this round (runs/closure.rst):
