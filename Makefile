@@ -3,7 +3,7 @@ LEVELS := vds_tile vds_top
 
 .PHONY: all model bench ci ci-bench ci-flow ci-floorplan ci-early-tile ci-early-top floorplan-check-tile early-top-synth \
   signoff signoff-tile-flow signoff-rtl-checks signoff-top-flow signoff-tile-run signoff-tile-checks \
-  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1 handoff handoff-a0 handoff-a1 clean \
+  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-run signoff-a1-top handoff handoff-a0 handoff-a1 clean \
   $(addprefix bench-,$(LEVELS))
 
 all: ci
@@ -85,23 +85,23 @@ VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error
 VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile spare-check-tile idle-power-tile
 VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
 
-# Revision A1 joins here once its makefiles define its targets: the flow and
-# check targets in the order they run, the names of its sign-off
-# configurations, and its hand-off views (VDS_HANDOFF_a1, as for A0, and
-# handoff-a1 added to the prerequisites of handoff).
-VDS_SIGNOFF_A1_TARGETS :=
-VDS_SIGNOFF_A1_CONFIGS :=
+# Revision A1: its tile ECO, views and checks run beside the A0 top's flow,
+# its tile's sign-off beside the A0 top's, and the A1 top, which is the
+# final A0 top with the A1 tile's GDS, with its sign-off last.
+comma := ,
+VDS_SIGNOFF_A1_TILE := tile-a1-synth tile-a1 tile-a1-views a1-spare-check a1-spare-check-test a1-xor a1-xor-test
+VDS_SIGNOFF_A1_TOP := top-a1 a1-xor-top
 
-VDS_SIGNOFF_STEPS = tile-flow reset-4state top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) \
-  top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) \
-  $(VDS_SIGNOFF_A1_TARGETS) $(addprefix signoff-,$(VDS_SIGNOFF_A1_CONFIGS))
+VDS_SIGNOFF_STEPS = tile-flow reset-4state top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) $(VDS_SIGNOFF_A1_TILE) \
+  top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) signoff-vds_tile_a1 \
+  $(VDS_SIGNOFF_A1_TOP) signoff-vds_top_a1
 
 signoff:
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh begin
 	-$(MAKE) -j 2 $(if $(VDS_DRY),-O) signoff-tile-flow signoff-rtl-checks
-	-$(MAKE) -j 3 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks
-	-$(MAKE) -j 3 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks
-	-$(MAKE) signoff-a1
+	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks signoff-a1-tile
+	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run
+	-$(MAKE) signoff-a1-top
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh summary $(VDS_SIGNOFF_STEPS)
 
 signoff-tile-flow:
@@ -127,9 +127,15 @@ signoff-top-checks:
 	  -o $(VDS_TOP)/stamps/place.done floorplan-check)
 	@$(foreach check,$(VDS_SIGNOFF_TOP_CHECKS),$(call vds_step,$(check),top-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
 
-signoff-a1:
-	@$(foreach target,$(VDS_SIGNOFF_A1_TARGETS),$(call vds_step,$(target),,,$(MAKE) -j1 $(target)) &&) true
-	@$(foreach config,$(VDS_SIGNOFF_A1_CONFIGS),$(call vds_signoff_run,$(config)) &&) true
+signoff-a1-tile:
+	@$(foreach target,$(VDS_SIGNOFF_A1_TILE),$(call vds_step,$(target),tile-flow,,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/views.done) $(target)) &&) true
+signoff-a1-tile-run:
+	@$(call vds_signoff_run,vds_tile_a1,tile-a1-views)
+signoff-a1-top:
+	@$(foreach target,$(VDS_SIGNOFF_A1_TOP),$(call vds_step,$(target),top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done) $(target)) &&) true
+	@$(call vds_signoff_run,vds_top_a1,top-a1)
 
 # hand-off views
 # Copied from the final databases, the tile's views and the reports of the
@@ -150,9 +156,23 @@ VDS_HANDOFF_a0 = gds/vds_tile.gds=$(VDS_TILE)/views/vds_tile.gds gds/vds_top.gds
     $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).log \
       ir/$(level).$(rail).voltage.csv=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).voltage.csv)) \
   $(foreach corner,slow fast,$(foreach mode,func shift,timing/flat.$(mode).$(corner).log=$(VDS_CHECK_OUT)/flat_$(corner)_$(mode)/flat.log))
-VDS_HANDOFF_a1 :=
+# A1: the A1 tile's views, the A1 top's GDS, the A1 sign-off runs' reports
+# and the layer XOR of both levels. The top's netlist and parasitics are the
+# A0 top's, which A1 keeps. No flat timing run is made on A1.
+VDS_FINAL_TOP_A1 := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/a1
+VDS_HANDOFF_a1 = gds/vds_tile.gds=$(VDS_TILE)/views_a1/vds_tile.gds gds/vds_top.gds=$(VDS_FINAL_TOP_A1)/6_final.gds \
+  lef/vds_tile.lef=$(VDS_TILE)/views_a1/vds_tile.lef \
+  $(foreach corner,slow typ fast,lib/vds_tile_$(corner).lib=$(VDS_TILE)/views_a1/vds_tile_$(corner).lib) \
+  netlist/vds_tile.v=$(VDS_TILE)/views_a1/vds_tile.v netlist/vds_top.v=$(VDS_FINAL_TOP_A1)/6_final.v \
+  $(foreach level,$(LEVELS),signoff/$(level).report.json=$(VDS_SIGNOFF_OUT)/$(level)_a1/report.json \
+    $(foreach mode,func shift,sdc/$(level).$(mode).sdc=$(VDS_ROOT_DIR)/flow/sdc/$(level).$(mode).sdc) \
+    $(foreach pair,$(VDS_CORNER_PAIRS),spef/$(level)_$(call vds_pair,$(pair),1).spef=$(VDS_SIGNOFF_OUT)/$(level)_a1/parasitics/$(call vds_pair,$(pair),2).spef \
+      $(foreach mode,func shift,$(foreach check,setup hold,timing/$(level).$(mode).$(call vds_pair,$(pair),1).$(check).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/timing/$(mode)/$(call vds_pair,$(pair),2)/$(check).rpt))) \
+    $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/ir/$(rail).log \
+      ir/$(level).$(rail).voltage.csv=$(VDS_SIGNOFF_OUT)/$(level)_a1/ir/$(rail).voltage.csv)) \
+  $(foreach level,$(LEVELS),xor/$(level).txt=$(VDS_CHECK_OUT)/a1/xor_$(level).txt)
 
-handoff: handoff-a0
+handoff: handoff-a0 handoff-a1
 
 handoff-a0:
 	bash $(VDS_ROOT_DIR)/scripts/handoff.sh $(VDS_HANDOFF)/a0 $(VDS_HANDOFF_a0)

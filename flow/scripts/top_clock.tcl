@@ -58,6 +58,50 @@ foreach iterm [$clock_net getITerms] {
   lappend sinks $iterm
 }
 
+# Each clock gate stands among its registers. The placer put the quantizer's
+# product gate 55 um south of the spine, below the registers that it clocks
+# at the spine, and its subtree ran from the west tap north to the gate leaf,
+# south to the gate and north again (one sum_word register 67.7 ps before
+# the port registers' mean, hold -9.4 ps at FF around u_quant on run
+# top-route-8). A gate moves onto the register nearest the centre of its
+# registers, which stands in a row, and the legalization after the trunk
+# places it beside.
+set ::vds_gates_moved 0
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  if {[llength $points] == 0} continue
+  set sx 0
+  set sy 0
+  foreach p $points {
+    incr sx [lindex $p 0]
+    incr sy [lindex $p 1]
+  }
+  set cx [expr {$sx / [llength $points]}]
+  set cy [expr {$sy / [llength $points]}]
+  set best [lindex $points 0]
+  foreach p $points {
+    if {abs([lindex $p 0] - $cx) + abs([lindex $p 1] - $cy) < abs([lindex $best 0] - $cx) + abs([lindex $best 1] - $cy)} { set best $p }
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [lindex $best 0] [lindex $best 1]
+  $inst setPlacementStatus PLACED
+  incr ::vds_gates_moved
+  if {abs([lindex $best 0] - $old_x) + abs([lindex $best 1] - $old_y) > 40 * $dbu} {
+    utl::report [format "clock gate %s moved %.1f um to its registers" [$inst getName] \
+      [expr {(abs([lindex $best 0] - $old_x) + abs([lindex $best 1] - $old_y)) / double($dbu)}]]
+  }
+}
+utl::report "clock gates placed among their registers: $::vds_gates_moved"
+
 # The clock-net sink that clocks a register: the register itself or its gate.
 proc clock_sink {inst clock_net} {
   set net [[$inst findITerm CLK] getNet]

@@ -134,46 +134,81 @@ proc split_far_sinks {} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found dx dy
-    set far {}
-    set sx 0
-    set sy 0
+    # Far sinks are grouped by location, a buffer a group: one buffer at the
+    # centre of sinks on both sides of their leaf stood beside the leaf and
+    # reached 128.7 um to its farthest sink (clock_split_17 on run
+    # top-route-8, 81.9 ps of slew at TT on u_quant's carry_word[42]).
+    set groups {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $dx) + abs($y - $dy) > $reach} {
-        lappend far $iterm
-        incr sx $x
-        incr sy $y
+        dict lappend groups [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] [list $iterm $x $y]
       }
     }
-    if {[llength $far] == 0} continue
-    set buffer [odb::dbInst_create $block $master clock_split_$split]
-    set out [odb::dbNet_create $block clock_split_${split}_net]
-    $out setSigType CLOCK
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
+    dict for {key far} $groups {
+      set sx 0
+      set sy 0
+      foreach entry $far {
+        incr sx [lindex $entry 1]
+        incr sy [lindex $entry 2]
+      }
+      set buffer [odb::dbInst_create $block $master clock_split_$split]
+      set out [odb::dbNet_create $block clock_split_${split}_net]
+      $out setSigType CLOCK
+      foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      set x [expr {$sx / [llength $far]}]
+      set y [expr {$sy / [llength $far]}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      utl::report [format "clock split: %s, %d sinks beyond %s um get clock_split_%d at (%.1f, %.1f) um" \
+        $name [llength $far] $::env(VDS_CLOCK_SINK_REACH) $split [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr split
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    set x [expr {$sx / [llength $far]}]
-    set y [expr {$sy / [llength $far]}]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    utl::report [format "clock split: %s, %d sinks beyond %s um get clock_split_%d at (%.1f, %.1f) um" \
-      $name [llength $far] $::env(VDS_CLOCK_SINK_REACH) $split [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr split
   }
-  utl::report "clock split: $split leaf nets"
+  utl::report "clock split: $split buffers"
 }
 split_far_sinks
 
-# Every branch is brought to the latest one. The step of one delay buffer is
-# measured on the first branch that needs it, and later rounds take up what
-# the added loads and the legalized places of the new buffers change.
+# The leaf root above a clock gate: the trunk's gate buffer of its tap,
+# through the tree builder's buffers.
+proc gate_root {input} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^clock_trunk_.+_gates$} [$inst getName]]} { return $inst }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    set input [$inst findITerm A]
+  }
+  return ""
+}
+
+# Every branch is brought to the latest one. The delay that all gates of a
+# leaf root lack goes in front of the root first, once: padded gate by gate,
+# the gates of run top-route-8 took 924 delay buffers, each one more
+# uncommon stage between the branches. The step of one delay buffer is
+# measured there, and later rounds pad branch by branch and take up what the
+# added loads and the legalized places of the new buffers change.
+set roots {}
+dict for {name branch} $branches {
+  lassign $branch kind input pins
+  if {![string match ICG* [[[$input getInst] getMaster] getName]]} continue
+  set root [gate_root $input]
+  if {$root ne ""} { dict lappend roots [$root getName] $name }
+}
+utl::report "clock balance: [dict size $roots] gate leaf roots above [llength [concat {*}[dict values $roots]]] gated branches"
+
 set step 0.0
 set tolerance [expr {$::env(VDS_CLOCK_BALANCE_TOLERANCE) * 1e-12}]
-for {set round 1} {$round <= 4} {incr round} {
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
   set arrivals [dict map {name branch} $branches { effective $branch }]
@@ -183,9 +218,32 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {name time} $arrivals { if {$target - $time > $tolerance} { incr behind } }
   utl::report [format "clock balance round %d: latest %.1f ps, earliest %.1f ps before it, %d branches beyond the tolerance" \
     $round [expr {$target * 1e12}] [expr {($target - $earliest) * 1e12}] $behind]
-  if {$round == 4} break
+  if {$round == $rounds} break
 
   set changed 0
+  if {$round == 1} {
+    dict for {root_name names} $roots {
+      set common [tcl::mathfunc::min {*}[lmap name $names { expr {$target - [dict get $arrivals $name]} }]]
+      if {$common <= $tolerance} continue
+      set input [[[ord::get_db_block] findInst $root_name] findITerm A]
+      set before $::padded
+      if {$step == 0.0} {
+        pad $input 1
+        estimate_parasitics -placement
+        set moved 0.0
+        foreach name $names { set moved [expr {$moved + [effective [dict get $branches $name]] - [dict get $arrivals $name]}] }
+        set step [expr {$moved / [llength $names]}]
+        utl::report [format "clock delay step %.1f ps" [expr {$step * 1e12}]]
+        set common [expr {$common - $step}]
+      }
+      set count [expr {int(floor($common / $step))}]
+      if {$count > 0} { pad $input $count }
+      utl::report [format "clock balance: %s takes %d delay buffers for its %d gates" $root_name \
+        [expr {$::padded - $before}] [llength $names]]
+      set changed 1
+    }
+    if {$changed} continue
+  }
   dict for {name time} $arrivals {
     set short [expr {$target - $time}]
     if {$short <= $tolerance} continue

@@ -34,6 +34,17 @@ dict for {name root} $roots {
   }
 }
 utl::report "corridor: $long_roots roots of long nets, [dict size $roots] with slew over $::env(VDS_CORRIDOR_SLEW) ps and at most $::env(VDS_CORRIDOR_MAX_SINKS) sinks or a port"
+
+# The roots of the scan-enable and test-mode trees go along the corridors
+# too. Case analysis holds both nets, so their slew reads zero here: the
+# scan-enable port buffer at the south-west pin drove nine trunk buffers
+# across the die, at 4.25 ns of slew at their inputs (signoff's electrical
+# check on run top-route-8).
+foreach name {scan_enable_port_net test_enable_port_net} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 984 "corridor: no enable tree root $name" }
+  dict set roots $name $net
+}
 foreach {name root} $roots {
   lassign [::vds_corridor::rebuild $root] removed added sinks
   utl::report "corridor: $name, $sinks sinks, $removed repair buffers removed, $added repeaters"

@@ -93,7 +93,10 @@ export PRE_DETAIL_PLACE_TCL = $(VDS_ROOT)/flow/scripts/top_fences.tcl
 # legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup lost 40.9 ps from global to detailed routing on run top-route-8
+# (+0.4 to -40.5 ps, u_quant's sum words), as the tile's did (40 ps), so
+# repair after the tree and after global routing aims 40 ps above zero.
+export SETUP_SLACK_MARGIN = 40
 
 # clock tree
 export PRE_CTS_TCL        = $(VDS_ROOT)/flow/scripts/top_clock.tcl
