@@ -59,8 +59,10 @@ VDS_TILE_FINAL_IN = $(VDS_TILE)/stamps/route.sha256 $(addprefix $(VDS_SCRIPTS)/,
 VDS_TILE_ECO_IN = $(VDS_TILE)/stamps/final.sha256 $(VDS_SCRIPTS)/tile_eco.tcl $(wildcard $(VDS_SCRIPTS)/tile_eco_spares.tcl)
 # The tile's views and sign-off take the routed tile of this variant: eco
 # after a round of make tile-eco, base when no round is taken. The rounds on
-# run tile-route-4 did not converge in the router (runs/closure.rst).
-VDS_TILE_FINAL_VARIANT := base
+# run tile-route-4 did not converge in the router; the round on tile-route-5
+# (run tile-eco-6, 36 cells added, one clock pin moved) routed clean and is
+# taken (runs/closure.rst).
+VDS_TILE_FINAL_VARIANT := eco
 VDS_TILE_FINAL_STAGE := $(if $(filter eco,$(VDS_TILE_FINAL_VARIANT)),eco,final)
 VDS_TILE_ROUTED_VIEWS_IN = $(VDS_TILE)/stamps/$(VDS_TILE_FINAL_STAGE).sha256 $(VDS_SCRIPTS)/tile_views.tcl
 
@@ -227,7 +229,7 @@ $(VDS_TILE)/stamps/final.done: $(VDS_TILE)/stamps/final.sha256 | $(VDS_TILE)/sta
 # is not used, since it would fill again from a 5_route.odb that the variant
 # does not have.
 VDS_TILE_ECO := $(VDS_FLOW_BUILD)/vds_tile/results/asap7/vds_tile/eco
-VDS_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_ECO_SLEW_MARGIN=10 VDS_ECO_SLEW_LIMIT=320
+VDS_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_ECO_SLEW_MARGIN=10 VDS_ECO_SLEW_LIMIT=320 VDS_ECO_CLOCK_REACH=20
 vds_eco = $(call vds_orfs,vds_tile) FLOW_VARIANT=eco
 vds_eco_corner = $(vds_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/tile_corner.tcl RUN_LOG_NAME_STEM=corner_$(1) \
   CORNERS=$(1) > $(VDS_TILE)/eco_report_$(1).txt

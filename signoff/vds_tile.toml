@@ -1,11 +1,11 @@
 include = "signoff/vds_tile.limits.toml"
 design = "designs/vds_tile.json"
 
-# The routed tile is judged as the flow leaves it (variant base). A round of
-# make tile-eco writes variant eco, judged with -D variant=eco; the rounds on
-# run tile-route-4 did not route clean and are not taken.
+# The routed tile is judged after its ECO round (variant eco, make
+# tile-eco), as the views take it; -D variant=base judges the tile as the
+# flow leaves it before that round.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/vds_tile/results/1_synth.v"

@@ -2,11 +2,11 @@ include = "signoff/vds_tile.limits.toml"
 design = "designs/vds_tile_a1.json"
 
 # Revision A1 is a metal-only ECO on the routed A0 tile that the A0 views
-# and sign-off take (variant base), built as the flow variant a1 by make
+# and sign-off take (variant eco), built as the flow variant a1 by make
 # tile-a1.
 [vars]
 variant = "a1"
-start = "build/flow/vds_tile/results/asap7/vds_tile/base/6_final.odb"
+start = "build/flow/vds_tile/results/asap7/vds_tile/eco/6_final.odb"
 
 # synth is the A1 RTL synthesized with the tile's settings (make
 # tile-a1-synth)

@@ -58,6 +58,49 @@ if {[file exists $spares_script]} {
   source $spares_script
 }
 
+# Register clock pins on a clock net that also drives clock buffers, more
+# than VDS_ECO_CLOCK_REACH um from its driver, move to the nearest of those
+# buffers' nets, a leaf of the same tree. Spare flop spare_even_109_0 hung on
+# the memories' clock net, one level above the leaves, 48 um from its BUFx8
+# (156.4 ps of slew at TT, limit 60, in signoff's clocks check on run
+# tile-route-5). No cell is added.
+set reach [expr {$::env(VDS_ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+set moved_clocks 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$pin getAvgXY] found x y
+  if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set other [$iterm getInst]
+    if {![string match BUF* [[$other getMaster] getName]]} continue
+    set output [[$other getFirstOutput] getNet]
+    if {$output eq "NULL"} continue
+    lassign [[$other getFirstOutput] getAvgXY] found bx by
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance >= abs($x - $dx) + abs($y - $dy)} continue
+  $pin disconnect
+  $pin connect $best
+  incr moved_clocks
+  utl::report [format "clock pin %s/CLK moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+    [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+utl::report "clock pins moved to a nearer leaf: $moved_clocks"
+
 # The corners' SPEF stays on every net that no edit touches. Nets that the
 # repairs create carry no wire parasitics until the database is extracted
 # again, which is why the round is judged on the extracted result.
