@@ -96,6 +96,13 @@ layout for them, and the SoC merges their layout.
 The flow writes no abstract or timing model of ``vds_top`` yet, so the
 hand-off has neither.
 
+The A1 hand-off (``build/handoff/a1``) has the same files, with the A1
+tile's layout, abstract, timing models and netlist, the A1 top's GDS, and the
+reports of the A1 sign-off runs. The A1 top's netlist and parasitics are the
+A0 top's, which A1 keeps. It adds ``xor/LEVEL.txt``, the layer XOR of each
+level's A1 GDS against A0, and has no flat timing log, since the flat timing
+script is not run on A1.
+
 Placement and power
 -------------------
 
@@ -192,8 +199,12 @@ whenever their input queues are empty. A tile reopens its gate two cycles
 after a beat, while its input queue takes the beat, so the streams see the
 timing of A0. The wake latency awaits the customer's approval.
 
-A1 exists as RTL, checked by its tile-level wake bench (``make a1-wake``). Its
-layout, views and testbench are not built yet.
+A1 is built as a metal-only ECO of the routed A0 tile (``make tile-a1``,
+views by ``make tile-a1-views``); its top is the A0 top with the A1 tile's
+GDS (``make top-a1``), and ``make handoff`` copies the A1 views into
+``build/handoff/a1``. The A1 testbench runs every A0 case with the filter's
+expected records, the singleton cases and the wake check. The README gives
+what of A1 is signed off.
 
 Status of the views
 -------------------

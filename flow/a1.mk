@@ -117,6 +117,8 @@ $(VDS_TILE)/stamps/a1_views.done: $(VDS_TILE)/stamps/a1_views.sha256 | $(VDS_TIL
 # A1 tile's. Only the SRAMs stay empty.
 $(VDS_TOP)/stamps/a1.done: $(VDS_TOP)/stamps/a1.sha256 | $(VDS_TOP_A1_START_BUILT) $(VDS_TILE)/stamps/a1_views.done
 	rm -rf $(VDS_TOP_A1) && mkdir -p $(VDS_TOP_A1)
+	# the stock GDS step writes its log there and stops when the folder is missing
+	mkdir -p $(VDS_FLOW_BUILD)/vds_top/logs/asap7/vds_top/a1 $(VDS_FLOW_BUILD)/vds_top/reports/asap7/vds_top/a1
 	cp $(addprefix $(VDS_TOP_A1_SOURCE)/,$(VDS_TOP_A1_FILES)) $(VDS_TOP_A1)/
 	$(vds_top_a1) GDS_ALLOW_EMPTY='fakeram.*' do-gds
 	touch $@

@@ -104,7 +104,7 @@ VDS_TOP_GRT_IN = $(VDS_TOP)/stamps/cts.sha256 $(addprefix $(VDS_SCRIPTS)/,top_gr
 VDS_TOP_ROUTE_IN = $(VDS_TOP)/stamps/grt.sha256
 VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl $(VDS_SCRIPTS)/top_report.tcl
 VDS_TOP_ECO_IN = $(VDS_TOP)/stamps/final.sha256 \
-  $(addprefix $(VDS_SCRIPTS)/,top_eco.tcl top_corridor.tcl top_fences.tcl top_shift_pins.tcl top_layer_rc.tcl top_report.tcl layout_image.tcl)
+  $(addprefix $(VDS_SCRIPTS)/,top_eco.tcl slew_upsize.tcl top_corridor.tcl top_fences.tcl top_shift_pins.tcl top_layer_rc.tcl top_report.tcl layout_image.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-grt tile-route tile-final tile-eco tile-views \
   top-synth top-place top-cts top-grt top-route top-final top-eco floorplan-check spare-check spare-check-placed spare-eco-test early early-tile early-top \
@@ -320,7 +320,7 @@ $(VDS_TOP)/stamps/final.done: $(VDS_TOP)/stamps/final.sha256 | $(VDS_TOP)/stamps
 VDS_TOP_ECO := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/eco
 VDS_TOP_ECO_SETTINGS := VDS_ECO_HOLD_MARGIN=10 VDS_CORRIDOR_STEP=80 VDS_CORRIDOR_BIN=30 VDS_CORRIDOR_FANOUT=24 \
   VDS_CORRIDOR_TRUNK_CELL=BUFx8_ASAP7_75t_L VDS_CORRIDOR_LEAF_CELL=BUFx4_ASAP7_75t_L VDS_CORRIDOR_GAP=120 \
-  VDS_CORRIDOR_SLEW=250 VDS_CORRIDOR_MAX_SINKS=8 VDS_CORRIDOR_ROOT_FANOUT=4 VDS_CORRIDOR_LANES=8 VDS_ECO_CLOCK_SLEW=58 VDS_ECO_CLOCK_REACH=40 VDS_ECO_CLOCK_CELL=BUFx12_ASAP7_75t_L VDS_LEGAL_REACH='100 100'
+  VDS_CORRIDOR_SLEW=250 VDS_CORRIDOR_MAX_SINKS=8 VDS_CORRIDOR_ROOT_FANOUT=4 VDS_CORRIDOR_LANES=8 VDS_ECO_CLOCK_SLEW=58 VDS_ECO_CLOCK_REACH=40 VDS_ECO_CLOCK_CELL=BUFx12_ASAP7_75t_L VDS_LEGAL_REACH='100 100' VDS_ECO_CORRIDOR=0
 vds_top_eco = $(vds_top_orfs) FLOW_VARIANT=eco
 
 $(VDS_TOP)/stamps/eco.done: $(VDS_TOP)/stamps/eco.sha256 | $(VDS_TOP)/stamps/final.done

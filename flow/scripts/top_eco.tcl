@@ -5,7 +5,8 @@
 #  - hold repair on the extracted parasitics;
 #  - long nets whose buffers legalization had pushed off their route, and
 #    the unbuffered test_mode and scan-enable nets, rebuilt with repeaters
-#    along the spine and the side strips (top_corridor.tcl).
+#    along the spine and the side strips (top_corridor.tcl);
+#  - drivers upsized where their loads see too much slew (slew_upsize.tcl).
 # New and resized cells are legalized with the rest held, the wires of every
 # changed net are taken up, and the router runs again.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -152,37 +153,53 @@ repair_timing -hold -hold_margin $::env(VDS_SHIFT_HOLD_MARGIN) -verbose
 # of slew at the slow corner. Clock nets are left to the tree. Run top-route-7
 # had 321 such roots, among them 61 tile-to-tile chain nets and the scan
 # inputs, whose timing was met; only the 150 or so with slew misses change.
-::vds_corridor::geometry
-set gap [expr {$::env(VDS_CORRIDOR_GAP) * $dbu}]
-set roots {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[catch {::vds_corridor::span $net} span] || $span <= $gap} continue
-  set root [::vds_corridor::root $net]
-  dict set roots [$root getName] $root
-}
-set long_roots [dict size $roots]
-# Trees with many sinks are left alone unless a port drives them: the first
-# run rebuilt the quantizer's offset trees too, put 54 loads on one scan flop
-# and lost 262 ps (run top-eco-1).
-dict for {name root} $roots {
-  set buffers {}
-  set sinks {}
-  ::vds_corridor::collect $root buffers sinks
-  if {([llength $sinks] > $::env(VDS_CORRIDOR_MAX_SINKS) && [llength [$root getBTerms]] == 0)
-      || [::vds_corridor::worst_slew $root] <= $::env(VDS_CORRIDOR_SLEW)} {
-    dict unset roots $name
+# With VDS_ECO_CORRIDOR at 0 the step is left out: the base flow rebuilds
+# long nets along the corridors before global routing since run
+# top-route-9, and on top-route-10 this step stopped on one of its two roots
+# (invalid command name NULL), a fault not yet found.
+if {$::env(VDS_ECO_CORRIDOR)} {
+  ::vds_corridor::geometry
+  set gap [expr {$::env(VDS_CORRIDOR_GAP) * $dbu}]
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[catch {::vds_corridor::span $net} span] || $span <= $gap} continue
+    set root [::vds_corridor::root $net]
+    dict set roots [$root getName] $root
   }
+  set long_roots [dict size $roots]
+  # Trees with many sinks are left alone unless a port drives them: the first
+  # run rebuilt the quantizer's offset trees too, put 54 loads on one scan flop
+  # and lost 262 ps (run top-eco-1).
+  dict for {name root} $roots {
+    set buffers {}
+    set sinks {}
+    ::vds_corridor::collect $root buffers sinks
+    if {([llength $sinks] > $::env(VDS_CORRIDOR_MAX_SINKS) && [llength [$root getBTerms]] == 0)
+        || [::vds_corridor::worst_slew $root] <= $::env(VDS_CORRIDOR_SLEW)} {
+      dict unset roots $name
+    }
+  }
+  utl::report "corridor: $long_roots roots of long nets, [dict size $roots] with slew over $::env(VDS_CORRIDOR_SLEW) ps and at most $::env(VDS_CORRIDOR_MAX_SINKS) sinks or a port"
+  set rebuilt 0
+  foreach {name root} $roots {
+    lassign [::vds_corridor::rebuild $root] removed added sinks
+    utl::report "corridor: $name, $sinks sinks, $removed repair buffers removed, $added repeaters"
+    incr rebuilt
+  }
+  utl::report "corridor: $rebuilt trees rebuilt, $::vds_corridor::count repeaters"
+} else {
+  utl::report "corridor: left out (VDS_ECO_CORRIDOR 0)"
 }
-utl::report "corridor: $long_roots roots of long nets, [dict size $roots] with slew over $::env(VDS_CORRIDOR_SLEW) ps and at most $::env(VDS_CORRIDOR_MAX_SINKS) sinks or a port"
-set rebuilt 0
-foreach {name root} $roots {
-  lassign [::vds_corridor::rebuild $root] removed added sinks
-  utl::report "corridor: $name, $sinks sinks, $removed repair buffers removed, $added repeaters"
-  incr rebuilt
-}
-utl::report "corridor: $rebuilt trees rebuilt, $::vds_corridor::count repeaters"
+
+# 4. Slew. Run top-route-10 ended with 91 pins over the 0.32 ns limit at SS,
+# 73 of them behind two buffers of u_cfg_cdc that the global-route stage had
+# sized for 0.366 ns on the global routes: detailed routing added more. On
+# the extracted parasitics, drivers whose loads see over 85% of the limit are
+# upsized in place, last, so that no repair follows on a bare swap.
+source $::env(VDS_ROOT)/flow/scripts/slew_upsize.tcl
+::vds_eco_slew_upsize 0.85 320.0
 
 report_eco_timing "after the edits, before routing (new nets carry no parasitics)"
 
