@@ -322,14 +322,14 @@ slack here is an estimate. Overflow is the global router's final figure.
      - :doc:`closure`
    * - tile-route-5
      - vds_tile
-     - separate build: chains ordered by clock leaf, 40 ps setup margin, 20% slew margin; routed, not yet taken
+     - chains ordered by clock leaf, 40 ps setup margin, 20% slew margin; routed in a separate build from the committed flow's inputs, then taken into the main build
      - -16.1
      - -50
      - -4.4 (FF)
      - 0
      - 0
      - 5,888
-     - :doc:`closure`
+     - :doc:`closure`, :doc:`closure_2`
    * - top-route-8
      - vds_top
      - routed to GDS on tile-route-4's views: corridor repeaters, test_mode tree, clock splits and spares in the base flow
@@ -340,6 +340,46 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - 
      - :doc:`closure`
+   * - tile-eco-6
+     - vds_tile
+     - ECO round on tile-route-5 (36 cells added, 6 resized, one clock pin moved to a nearer leaf), taken for the views and sign-off
+     - +2.0 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 
+     - 0
+     - 
+     - :doc:`closure_2`
+   * - top-route-9
+     - vds_top
+     - trial on tile-route-5's views: gates among their registers, far clock sinks split by location, delay padded once per gate leaf root, enable roots along the corridors, 40 ps setup margin
+     - +12.9 (sign-off)
+     - 0
+     - -2.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - :doc:`closure_2`
+   * - top-route-10
+     - vds_top
+     - the chain on tile-eco-6's views, with slew sizing after global routing
+     - +29.6 (sign-off)
+     - 0
+     - -13.8 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`closure_2`
+   * - top-eco-3
+     - vds_top
+     - ECO round on top-route-10 (155 hold buffers, 12 drivers sized for slew, corridor step left out); stopped in the router at 1,329 violations after two passes, not taken
+     - 
+     - 
+     - +7.4 (before routing, placement parasitics on new nets)
+     - 
+     - 1,329
+     - 
+     - :doc:`closure_2`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

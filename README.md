@@ -11,95 +11,99 @@ second 128-bit AXI4-Stream. The block is implemented on ASAP7 at 800 MHz
 
 ![routed top](runs/vds_top_route.png)
 
-The routed top of run top-route-8: eight tiles in two rows about the spine,
-the APB fence in the north-west corner and the merge at the east end. The
-routed tile of run tile-route-4 is in `runs/vds_tile_route.png`.
+The routed top of run top-route-10: eight tiles in two rows about the spine,
+the APB fence in the north-west corner, the quantizer in the west strip and
+the merge at the east end. The routed tile of run tile-eco-6 is in
+`runs/vds_tile_route.png`.
 
 ## Status
 
-The design is not signed off. The figures below come from one chain of the
-main build at commit 2cb8d4b: the tile from synthesis to its routed views
-(run tile-route-4), the top on those views to GDS (run top-route-8), the
-sign-off of each level and the own checks on those databases. The A0 flow of
-that commit is the flow of 14cb7f2; later commits change only what the
-notes below say. Slack and power rest on the typical-only SRAM view with a
-10% derate and are estimates. The RTL is frozen at the manifest
-`signoff/rtl_freeze.sha256` (`make rtl-freeze`), rewritten this round for the
-node arbiter's clear gating (runs/closure.rst).
+The tile is signed off (SIGNOFF PASS at `vds_tile`); the top is not, so the
+design is not signed off. The figures below come from one chain of the main
+build, at the flow of commit 179d018: the tile of run tile-route-5 (the
+committed flow's stages to GDS) with its ECO round tile-eco-6, its views,
+the top on those views from synthesis to GDS (run top-route-10; its ECO
+round was stopped in the router and is not taken), the sign-off runs and
+the own checks on those databases. Slack, power and IR drop rest on the
+typical-only SRAM view with a 10% derate and are estimates. The RTL is
+frozen at the manifest `signoff/rtl_freeze.sha256` (`make rtl-freeze`),
+unchanged this round.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, points per cycle | at least 1.0 | 1.0000 (also 1.0000 with 4 contexts) | bench `workload`; runs/input_rate.rst |
 | walk rate, cycles per record per tile | at most 8 | 7.90 to 7.98 (tiles 0 to 7) | probe build of bench `workload` (`make bench-probe`), commit 09ad3c3 |
-| testbench runs | all pass | 12 of 12 (tile), A1 bench 15 of 15 items on the A1 RTL | tile `signoff run` bench on tile-route-4; A1 bench at commit a440afd |
-| tile cells (without buffers and ties) | ceiling 52,000 (estimate about 26,000) | 36,109 at `CONTEXTS` 8, 34,329 at 4 | synthesis of this round (specification, Size) |
-| top logic cells (without buffers and ties) | ceiling 30,000 (estimate about 15,000) | 27,343 | top-route-8 synthesis |
-| tile outline | at most 18,600 um2 | 18,395 um2 (114.7 x 160.4 um) | tile-route-4 |
-| top outline | at most 192,500 um2 | 190,339 um2 (534.1 x 356.4 um) | top-route-8 |
-| tile setup WNS, SS, extracted | 0 | -42.1 ps (170 endpoints, TNS -1.64 ns); -80.7 ps on tile-route-3. A separate build with the next fixes reached -16.1 ps (TNS -0.05 ns) | tile-route-4 (sign-off); tile-route-5 (runs/closure.rst) |
-| tile hold WNS, FF | 0 | -4.8 ps on 45 shift links (TT -2.6 ps, 2 links); -4.4 ps on 5 table words in tile-route-5 | tile-route-4 (sign-off) |
-| tile slew | 0.32 ns at SS | 30 pins of `u_table` over, worst 0.404 ns (the arbiter's 92-load constant net is gone) | tile-route-4 (sign-off) |
-| tile detailed route | no violation | 0 | tile-route-4 |
-| tile clock insertion, SS | as low as the tree allows | registers 363 to 462 ps, mean 388 ps; memories 373 to 408 ps (431 ps mean on tile-route-2's views) | `make clock-tree-tile` on tile-route-4 |
-| top setup WNS, SS, extracted | 0 | -40.5 ps (40 endpoints, TNS -0.47 ns) on the quantizer's sum words and the merge's pick data; the snapshot crossings meet their bound by +358.8 ps (-211.1 ps on top-route-7) | top-route-8 (sign-off slack, and the flow's final report) |
-| top hold WNS | 0 | FF -9.4 ps (37 endpoints), SS -8.1 ps (3), TT -0.5 ps (1), all around `u_quant` (-19.4 ps at FF on top-route-7) | top-route-8 (sign-off slack) |
-| top slew | 0.32 ns | 27 pins over at SS, all inputs of the scan-enable tree's trunk buffers (4.25 ns); the `test_mode` pins pass (352 over, 5.69 ns, on top-route-7) | top-route-8 (sign-off electrical) |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | one quantizer port register 67.7 ps early, one quantizer clock pin at 81.9 ps; the far spine pins of top-route-7 pass | top-route-8 (sign-off clocks) |
-| top detailed route | no violation | 0 | top-route-8 |
-| top hold buffers | as few as the paths need | 8,249 after the tree and 412 after global routing (7,695 and 243 on top-route-7) | top-route-8 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.255%, VSS 0.247% (tile-eco-3, fed over its M6 pins); top at the specification's feed points: see the top's sign-off row | tile `signoff run`; runs/closure.rst |
-| SLVT share | at most 32% per level | tile 0.1%, top 0.5% | `make slvt-share-tile`, `make slvt-share-top` on tile-route-4, top-route-8 |
-| idle standard-cell power | at most 15% of full load | tile 3.12% (2.62 of 83.90 mW, eight tiles, TT) | `make idle-power-tile` on tile-route-4 |
-| tile spare cells | 2% of cell area, flops on chains, spread | 2.53%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-route-4 |
-| top spare cells | 1% of cell area, flops on chains, spread | 1.09% of the routed cell area (1.40% at placement), every spare flop on a chain, farthest free spot 35.2 um from a spare gate on a 25.6 um grid | `make spare-check-top` on top-route-8 |
-| top scan shift | every chain | 17 of 17 chains, 5,705 of 5,705 top flops and 5,330 of 5,330 in each tile | `make scan-sim-top` on top-route-8 |
-| tile scan shift | every chain | 4 of 4 chains, 5,330 of 5,330 flops | `make scan-sim-tile` on tile-route-4 |
-| sign-off, tile | SIGNOFF PASS | not signed off; the run was still going when the session ended (mutants, gate-level simulation, DRC, IR). Of the checks reported (lock, placement, grid, size, structure, design, lvs, crossings, parasitics, corners, equiv) every one passes, and slack and electrical are open as listed | tile `signoff run --record` on tile-route-4 at commit 3fc263e |
-| sign-off, top | SIGNOFF PASS | not signed off. Run by parts on top-route-8: placement, size, structure, grid, equiv, crossings, parasitics, corners, macros, lvs, constrained, exceptions and sdc pass; slack, electrical and clocks are open as listed; routing, power, IR and drc were still running when the session ended and have no result; the RTL-level checks (bench, coverage, mutants, rtl, gatesim) were not rerun on this database | top `signoff run --only` on top-route-8, commit 2cb8d4b |
-| revision A1 | both changes, at most 30 spare gates each | RTL patch and bench pass (15 of 15 items); metal-only ECO on tile-route-4 (separate build): 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR: 9 layers differ, all metal or via; frozen 7 of 7 and equiv 6 of 6 pass against the synthesized A1 RTL; slack and electrical as A0's; not signed off, the A1 top not built | runs/closure.rst |
-| CI | about 20 minutes | a run from a fresh clone of commit 2cb8d4b was still in its function checks at -j 3 (16 GB free) when the session ended, so no time is measured; the last full run (commit ac61213) passed in 39 minutes | `.ci/run` from a fresh clone |
+| tile cells (without buffers and ties) | ceiling 52,000 (estimate about 26,000) | 36,109 at `CONTEXTS` 8, 34,329 at 4 | synthesis (specification, Size) |
+| top logic cells (without buffers and ties) | ceiling 30,000 (estimate about 15,000) | 27,343 | top-route-10 synthesis |
+| tile outline | at most 18,600 um2 | 18,395 um2 (114.7 x 160.4 um) | tile-route-5 |
+| top outline | at most 192,500 um2 | 190,339 um2 (534.1 x 356.4 um) | top-route-10 |
+| tile setup WNS, SS, extracted | 0 | +2.0 ps (-16.1 ps before the ECO round, -42.1 ps on tile-route-4) | tile-eco-6, sign-off slack |
+| tile hold WNS | 0 | +5.6 ps at FF (-4.4 ps before the ECO round) | tile-eco-6, sign-off slack |
+| tile slew and capacitance | 0.32 ns at SS | none over (one pin at 0.3215 ns before the round; 30 on tile-route-4) | tile-eco-6, sign-off electrical |
+| tile clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 16.5 ps, clock slew 26.2 ps (156.4 ps on a spare flop before the round) | tile-eco-6, sign-off clocks |
+| tile detailed route | no violation | 0 | tile-eco-6 |
+| tile clock insertion, SS | as low as the tree allows | registers 365 to 489 ps, mean 390 ps; memories 372 to 423 ps | `make clock-tree-tile` on tile-eco-6 |
+| top setup WNS, SS, extracted | 0 | +29.6 ps; every mode and corner passes (-40.5 ps on top-route-8) | top-route-10, sign-off slack |
+| top hold WNS | 0 | FF -13.8 ps (28 endpoints), TT -4.6 ps (4), between the spine's voxel stages 1 and 2 of tile 4's column; SS +2.1 ps | top-route-10, sign-off slack |
+| top slew | 0.32 ns | 91 pins over at SS, 73 of them behind two buffers of `u_cfg_cdc`, worst 0.382 ns on a spine scan input; the scan-enable trunk inputs pass (4.25 ns on top-route-8) | top-route-10, sign-off electrical |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 34.7 ps, clock slew 41.1 ps: pass (67.7 ps and 81.9 ps on top-route-8) | top-route-10, sign-off clocks |
+| top detailed route | no violation | 0 | top-route-10 |
+| top clock tree | as few buffers as the balance needs | 508 delay buffers (924 on top-route-8), 6,357 hold buffers after the tree and 353 after global routing (8,249 and 412) | top-route-10 |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 0.475%, VSS 0.482% at the specification's feed points | sign-off ir |
+| SLVT share | at most 32% per level | tile 0.4%, top 0.7% | `make slvt-share-tile`, `make slvt-share-top` |
+| idle standard-cell power | at most 15% of full load | tile 3.13% (2.635 of 84.058 mW, eight tiles, TT); A1 tile 3.14% (2.635 of 83.912 mW); top: the run on top-route-10 had not finished when this round ended (on top-route-8: block 6.56%, the top's own cells 34.8%, which fail the level's 15%) | `make idle-power-tile` on tile-eco-6 and A1 |
+| tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 |
+| top spare cells | 1% of cell area, flops on chains, spread | 1.14%, every spare flop on a chain, farthest free spot 38.4 um from a spare gate (at most 40) | `make spare-check-top` on top-route-10 |
+| scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-route-10 |
+| four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, 8 of 8 points taken | `make reset-4state` |
+| utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core (80.9% with the tiles) | `make floorplan-check` |
+| flat timing across the hierarchy | setup and hold met | 3 of 4 runs pass (slow func: setup +2.0 ps, hold +2.1 ps; slow and fast shift). Fast func fails: hold -13.8 ps on the top's own spine paths, as in its sign-off, and -4.9 ps on paths across the tile boundary that the top alone reads at +7.9 ps, so the tile's fast view is 12.8 ps optimistic there | `make flat-timing` |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (lock, design, bench 15 of 15, coverage, mutants 29 of 30 and 19 of 20, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals); in 3 hours 5 minutes at -j 4 beside the top's flow | tile `signoff run --record` on tile-eco-6 |
+| sign-off, top | SIGNOFF PASS | not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; drc and the RTL-level checks were not run on this database | top `signoff run --only` on top-route-10 |
+| revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; A1 tile `signoff run`: lock, placement, grid, size, structure, design, frozen (7 of 7), crossings, equiv (6 of 6 against the synthesized A1 RTL), lvs, macros, electrical, parasitics, slack, corners, routing, constrained, exceptions, clocks and sdc pass; bench, coverage, mutants, gatesim, rtl, power, ir and drc had not reported when this round ended | `make tile-a1 checks-a1`, A1 tile `signoff run --record` |
+| revision A1, top | XOR metal and via only | the A0 top with the A1 tile's GDS: XOR 11 layers differ, all metal or via; A1_not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; drc and the RTL-level checks were not run on this database | `make top-a1 a1-xor-top` |
+| CI | about 20 minutes | the landing's CI of the last round passed in 35.7 minutes (2,140 s) | `.ci/run` |
+| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; the pieces of this round: tile to GDS about 2.5 hours (route 89 minutes), its ECO round 30 minutes, the top to GDS about 1.5 hours, the tile's `signoff run` over four hours on the loaded machine (mutants and gate-level simulation the longest), the top's by parts 36 minutes without drc and about 2 hours of drc | runs/closure_2.rst |
 
+Closed in this round (runs/closure_2.rst):
 
-Closed in this round (runs/closure.rst):
-
-- One chain of both levels in the main build, tile to views and top on them,
-  each routed with no violation.
-- The arbiter's constant net (the tile's 100 slew misses) at its cause in the
-  RTL, with the freeze manifest rewritten.
-- The tile's insertion delay, about 60 ps lower with the root gate sized up,
-  and the memories' clock moved one buffer earlier.
-- The top's snapshot crossings (+358.8 ps), its `test_mode` tree, the far
-  clock sinks and the long nets along the corridors, all in the base flow
-  before global routing; top spares in the spine and the ends.
-- The top's drop analysis at the specification's feed points, with the grid
-  widened to meet the 2% share in the floorplan study.
-- `make signoff` and `make handoff` as targets; coverage added to CI.
-- Revision A1's RTL patch, specification and interface text, bench (15 of 15
-  on the A1 RTL, wake within two cycles in the probe build) and metal-only
-  ECO stage with its spare and XOR checks.
+- The tile: **SIGNOFF PASS** at `vds_tile` on tile-eco-6, from the
+  committed flow's tile (tile-route-5: chains ordered by clock leaf, 40 ps
+  setup margin, 20% slew margin) and one scripted ECO round (36 cells added,
+  one spare flop's clock pin moved to a nearer leaf), routed with no
+  violation. Its own checks pass (scan, SLVT, clock tree, spares, idle power).
+- The top's clock: gates placed among their registers, far sinks split by
+  location, the common delay of each gate leaf root padded once; delay
+  buffers 924 to 508, hold buffers after the tree 8,249 to 6,357, and
+  sign-off's clocks check passes (port skew 34.7 ps, clock slew 41.1 ps).
+- The top's setup (+29.6 ps at SS, every mode and corner) and the
+  scan-enable root, now repeated along the corridors.
+- The top's layout checks on top-route-10: size, structure, equiv,
+  crossings, placement, macros, grid, routing, power, IR (VDD 0.475%, VSS
+  0.482% at the specification's feed points), lvs, corners, parasitics,
+  clocks, sdc, constrained, exceptions and levels pass.
+- Revision A1 on tile-eco-6: 8 spare gates, XOR metal and via only at both
+  levels, and the A1 tile's sign-off so far as listed above.
 
 Open, each in `signoff/pending` where a check judges it:
 
-- Tile slack: setup -42.1 ps, 45 shift links -4.8 ps at FF, 30 slew pins on
-  `u_table` (tile-route-4). The base-flow fixes of tile-route-5 (chains
-  ordered by clock leaf, 40 ps setup margin, 20% slew margin) reach -16.1 ps
-  and -4.4 ps in a separate build; they are committed after this round's
-  figures, so the next `make` rebuilds the tile with them and the top on its
-  views. Two ECO rounds on tile-route-4 did not route clean (1,775 and 1,326
-  violations) and are not taken.
-- Top slack: setup -40.5 ps in the quantizer's adder and the merge, hold
-  -11.9 ps at the quantizer's west gates, whose clock arrives up to 90 ps
-  before the mean.
-- The top's own latest branch (about 880 ps) sets its balance target, so the
-  lower tile insertion did not cut the top's delay buffers (924) or hold
-  buffers (8,249 after the tree).
-- The `make signoff` wall time from an empty `build/` was not measured. This
-  round's pieces: tile to views about 2 hours (detailed route 46 minutes),
-  top to GDS 1 hour 42 minutes, the tile's `signoff run` over 3 hours on the
-  loaded machine (mutants, gate-level simulation and DRC the longest), the
-  top's about 2.5 hours by its last record; with the tile's sign-off beside
-  the top's flow that is 6 to 7 hours.
-- Revision A1 is not signed off, and its top and release are not built.
+- Top hold: -13.8 ps at FF on 28 endpoints between the spine's voxel
+  stages of tile 4's column. An ECO round (155 hold buffers, 12 drivers
+  sized for slew) was stopped in the router at 1,329 violations after two
+  passes, mostly M1 and M2 spacing and shorts beside the new buffers, and is
+  not taken.
+- Top slew: 91 pins at SS, most behind two `u_cfg_cdc` buffers that the
+  global-route stage sized for the global routes; detailed routing added
+  more than the 20% margin.
+- Top drc was not run on top-route-10 (it was stopped to free memory for the
+  ECO round; it passed on top-route-8), nor were the top's RTL-level checks
+  (lock, design, bench, coverage, mutants, gatesim, rtl) on this database,
+  so the top has no whole `signoff run` this round.
+- Revision A1 top: the `[frozen]` check will not compare the A1 top's
+  database with itself (a `tool:` row); its other checks as listed above.
+  No `signoff run --release` was made, and release 1.0 is not cut.
+- The `make signoff` wall time from an empty `build/` is not measured; the
+  pieces are in the table above.
 
 ## Using it
 
@@ -114,14 +118,14 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make model` | the two Murphi models of the tree-update rules (the transaction model at two sizes) and their fault runs |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
 | `make tile-final`, `make top-final` | the flow of each level to GDS |
-| `make tile-eco` | one ECO round on the routed tile (slew, setup and hold repair, reroute), written as the flow variant `eco`; the tile's views and sign-off read the variant that `VDS_TILE_FINAL_VARIANT` names (now `base`, no round taken) |
+| `make tile-eco` | one ECO round on the routed tile (far register clock pins to a nearer leaf, slew, setup and hold repair, reroute), written as the flow variant `eco`; the tile's views, its sign-off and revision A1 read the variant that `VDS_TILE_FINAL_VARIANT` names (now `eco`, round tile-eco-6) |
 | `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, long nets rebuilt with repeaters along the spine and side strips, reroute), written as the flow variant `eco`, which the top's sign-off and the routed-top checks read |
-| `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile's ECO stage, written as the flow variant `a1`, and its hand-off views in `views_a1` |
+| `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile that the views take (variant `eco`), written as the flow variant `a1`, and its hand-off views in `views_a1` |
 | `make tile-a1-synth` | synthesis of the A1 RTL (`make a1-rtl`) with the tile's settings, to `build/flow/vds_tile_a1/results/1_synth.v`, the netlist that the A1 sign-off's equivalence check compares with the A1 layout |
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
 | `make checks-a1` | the spare gates of each A1 change (at most 30, and no cell added, removed, moved or resized) and the layer XOR of the A1 tile against A0, with their failing-input tests |
-| `make signoff` | both levels from an empty `build/` to GDS, their `signoff run` and every own check on the final databases, side by side in three groups, with a summary and the wall time of each step in `build/signoff-times.txt` |
-| `make handoff` | the hand-off views of both levels, copied into `build/handoff/a0` |
+| `make signoff` | both levels of A0 and A1 from an empty `build/` to GDS, their `signoff run` and every own check on the final databases, side by side in four groups, with a summary and the wall time of each step in `build/signoff-times.txt` |
+| `make handoff` | the hand-off views of both levels, copied into `build/handoff/a0` and, for revision A1, `build/handoff/a1` |
 | `make feed-points`, `make feed-points-check` | the top's feed points for the drop analysis, from its M9 straps, and the check that the committed ones match the built grid |
 | `make spare-check-tile`, `make spare-check-top` | spare cells of each level: area share, kinds, ties, chains and spread |
 | `make a1-rtl`, `make a1-wake`, `make a1-bench-probe`, `make a1-test` | revision A1's RTL (the patch in `eco/a1` on a copy), its wake bench, the probe build on it, and the patch's failing-input tests |
