@@ -204,6 +204,17 @@ layers differ, all metal or via. The A1 top's GDS step first stopped in a
 clean build, since the stock step writes its log into a folder that did not
 exist for variant a1; the recipe now makes it.
 
+``signoff run signoff/vds_tile_a1.toml --record``::
+
+    SIGNOFF PASS vds_tile_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with frozen 7 of 7 against the A0 tile, equiv 6 of 6 against the
+synthesized A1 RTL, the A1 bench, setup +2.0 ps, hold +5.6 ps, IR 0.25% and
+mutants 29 of 30 and 19 of 20. The A1 top by parts: size, placement,
+structure, equiv, grid, macros, lvs, routing and levels pass; frozen stops
+with "frozen.start is the final layout itself", since the A1 top keeps the A0
+top's database unchanged (a ``tool:`` row; the XOR stands in).
+
 Idle power of A1 on the same workload and idle stretch (``make
 idle-power-tile`` with the A1 design lists and the A1 tile): 2.635 mW idle
 of 83.912 mW at full load (3.14%), against A0's 2.635 of 84.058 mW (3.13%).
@@ -303,4 +314,14 @@ Own checks of the top, on top-route-10
   more hold slack than the flat netlist (22.8 ps at the slow corner, and
   38.0 ps of setup): the views are optimistic across the boundary, and the
   top then misses hold there by 4.9 ps that neither level's sign-off sees.
-- ``make idle-power-top``: had not finished when this round ended.
+- ``make idle-power-top``: the block idles at 6.21% (5.82 of 93.78 mW, TT,
+  pass); the top's own cells at 32.98% (3.19 of 9.66 mW, fail, 34.8% on
+  top-route-8)::
+
+      dut load: standard cells 9.6608 mW (clock 4.3313, sequential 2.3912, leakage 0.0442)
+      dut idle: standard cells 3.1861 mW (clock 2.4820, sequential 0.6840, leakage 0.0505)
+
+  The idle burn is the clock: the trunk from the port to the taps, the tile
+  clock pins and the leaf roots, the 508 delay buffers and the clock gates'
+  inputs run while every gate behind them is closed. Gating the trunk
+  itself, or fewer delay buffers, is what would lower it.

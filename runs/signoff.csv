@@ -17,6 +17,24 @@ vds_tile,setup_slack_ns,0.001989
 vds_tile,synth_cells,41854
 vds_tile,timed_endpoints,22604
 vds_tile,wire_length_um,402549
+vds_tile_a1,bench_idle_end_ns,5597.5
+vds_tile_a1,bench_idle_start_ns,3097.7
+vds_tile_a1,bench_input_points_per_cycle,1
+vds_tile_a1,bench_output_records_per_cycle,0.6222
+vds_tile_a1,bench_short_batch_points_per_cycle,0.4406
+vds_tile_a1,bench_surface_points_per_cycle,0.8598
+vds_tile_a1,cell_area_um2,5822.61
+vds_tile_a1,core_area_um2,18099
+vds_tile_a1,die_area_um2,18394.9
+vds_tile_a1,excepted_endpoints,0
+vds_tile_a1,exceptions,4
+vds_tile_a1,hold_slack_ns,0.005648
+vds_tile_a1,period_ns,1.25
+vds_tile_a1,power_mw,37.4011
+vds_tile_a1,setup_slack_ns,0.001989
+vds_tile_a1,synth_cells,41858
+vds_tile_a1,timed_endpoints,22604
+vds_tile_a1,wire_length_um,402661
 vds_top,bench_idle_end_ns,5487.5
 vds_top,bench_idle_start_ns,2987.7
 vds_top,bench_input_points_per_cycle,1

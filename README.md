@@ -18,8 +18,8 @@ the merge at the east end. The routed tile of run tile-eco-6 is in
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS at `vds_tile`); the top is not, so the
-design is not signed off. The figures below come from one chain of the main
+The tile is signed off in both revisions (SIGNOFF PASS at `vds_tile` and
+`vds_tile_a1`); the top is not, so the design is not signed off. The figures below come from one chain of the main
 build, at the flow of commit 179d018: the tile of run tile-route-5 (the
 committed flow's stages to GDS) with its ECO round tile-eco-6, its views,
 the top on those views from synthesis to GDS (run top-route-10; its ECO
@@ -51,7 +51,7 @@ unchanged this round.
 | top clock tree | as few buffers as the balance needs | 508 delay buffers (924 on top-route-8), 6,357 hold buffers after the tree and 353 after global routing (8,249 and 412) | top-route-10 |
 | static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 0.475%, VSS 0.482% at the specification's feed points | sign-off ir |
 | SLVT share | at most 32% per level | tile 0.4%, top 0.7% | `make slvt-share-tile`, `make slvt-share-top` |
-| idle standard-cell power | at most 15% of full load | tile 3.13% (2.635 of 84.058 mW, eight tiles, TT); A1 tile 3.14% (2.635 of 83.912 mW); top: the run on top-route-10 had not finished when this round ended (on top-route-8: block 6.56%, the top's own cells 34.8%, which fail the level's 15%) | `make idle-power-tile` on tile-eco-6 and A1 |
+| idle standard-cell power | at most 15% of full load | tile 3.13% (2.635 of 84.058 mW, eight tiles, TT); A1 tile 3.14% (2.635 of 83.912 mW); whole block 6.21% (5.82 of 93.78 mW) passes; the top's own cells 32.98% (3.19 of 9.66 mW, 2.48 mW of it the ungated clock trunk and its delay buffers) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-route-10 |
 | tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 |
 | top spare cells | 1% of cell area, flops on chains, spread | 1.14%, every spare flop on a chain, farthest free spot 38.4 um from a spare gate (at most 40) | `make spare-check-top` on top-route-10 |
 | scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-route-10 |
@@ -60,8 +60,8 @@ unchanged this round.
 | flat timing across the hierarchy | setup and hold met | 3 of 4 runs pass (slow func: setup +2.0 ps, hold +2.1 ps; slow and fast shift). Fast func fails: hold -13.8 ps on the top's own spine paths, as in its sign-off, and -4.9 ps on paths across the tile boundary that the top alone reads at +7.9 ps, so the tile's fast view is 12.8 ps optimistic there | `make flat-timing` |
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (lock, design, bench 15 of 15, coverage, mutants 29 of 30 and 19 of 20, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals); in 3 hours 5 minutes at -j 4 beside the top's flow | tile `signoff run --record` on tile-eco-6 |
 | sign-off, top | SIGNOFF PASS | not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; drc and the RTL-level checks were not run on this database | top `signoff run --only` on top-route-10 |
-| revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; A1 tile `signoff run`: lock, placement, grid, size, structure, design, frozen (7 of 7), crossings, equiv (6 of 6 against the synthesized A1 RTL), lvs, macros, electrical, parasitics, slack, corners, routing, constrained, exceptions, clocks and sdc pass; bench, coverage, mutants, gatesim, rtl, power, ir and drc had not reported when this round ended | `make tile-a1 checks-a1`, A1 tile `signoff run --record` |
-| revision A1, top | XOR metal and via only | the A0 top with the A1 tile's GDS: XOR 11 layers differ, all metal or via; A1_not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; drc and the RTL-level checks were not run on this database | `make top-a1 a1-xor-top` |
+| revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; A1 tile **SIGNOFF PASS** (29 checks, frozen 7 of 7 against the A0 tile, equiv 6 of 6 against the synthesized A1 RTL, bench on the A1 bench, setup +2.0 ps, hold +5.6 ps, IR 0.25%) | `make tile-a1 checks-a1`, A1 tile `signoff run --record` |
+| revision A1, top | XOR metal and via only | the A0 top with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, equiv, grid, macros, lvs, routing and levels pass; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in); drc, IR, power, timing and the RTL-level checks were not run on the A1 top | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
 | CI | about 20 minutes | the landing's CI of the last round passed in 35.7 minutes (2,140 s) | `.ci/run` |
 | `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; the pieces of this round: tile to GDS about 2.5 hours (route 89 minutes), its ECO round 30 minutes, the top to GDS about 1.5 hours, the tile's `signoff run` over four hours on the loaded machine (mutants and gate-level simulation the longest), the top's by parts 36 minutes without drc and about 2 hours of drc | runs/closure_2.rst |
 
@@ -83,7 +83,7 @@ Closed in this round (runs/closure_2.rst):
   0.482% at the specification's feed points), lvs, corners, parasitics,
   clocks, sdc, constrained, exceptions and levels pass.
 - Revision A1 on tile-eco-6: 8 spare gates, XOR metal and via only at both
-  levels, and the A1 tile's sign-off so far as listed above.
+  levels, and SIGNOFF PASS at `vds_tile_a1`.
 
 Open, each in `signoff/pending` where a check judges it:
 
@@ -102,6 +102,9 @@ Open, each in `signoff/pending` where a check judges it:
 - Revision A1 top: the `[frozen]` check will not compare the A1 top's
   database with itself (a `tool:` row); its other checks as listed above.
   No `signoff run --release` was made, and release 1.0 is not cut.
+- Top idle power: the top's own cells idle at 32.98% of their full load,
+  most of it the clock trunk and delay buffers that run while every gate is
+  closed (the block as a whole: 6.21%).
 - The `make signoff` wall time from an empty `build/` is not measured; the
   pieces are in the table above.
 
