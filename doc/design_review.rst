@@ -98,7 +98,7 @@ First round
      - not a fault
      - Budgets count from the mean clock arrival at the port registers. Each
        interface's registers sit on one branch near their edge.
-     - sign-off timing at the top and the port-skew script, not run yet (no clock tree)
+     - sign-off at the top on run top-route-10: the clocks check passes (port registers within 34.7 ps of their mean arrival, limit 62.5 ps) and the sdc check passes on the budgets counted from that mean
 
 Second round
 ------------

@@ -245,16 +245,21 @@ levels again once the tile's run had passed)::
 
     PASS  size, placement, structure, grid, equiv, crossings, parasitics,
           corners, lvs, macros, routing, power, ir, clocks, constrained,
-          sdc, exceptions, levels
+          sdc, exceptions, levels, drc (run on its own)
     OPEN  slack, electrical (figures above)
 
 Static drop at the specification's feed points: VDD 0.475%, VSS 0.482%
 (limit 2.0%). Clocks: port skew 34.7 ps (limit 62.5), clock slew 41.1 ps at
 TT (limit 60). Power 8.65 mW for the top's own cells on the workload. The
-drc run on top-route-10 was stopped after about 20 minutes to free memory
-for the ECO round (the router had been killed once for memory) and started
-again later; the RTL-level checks (lock, design, bench, coverage, mutants,
-gatesim, rtl) were not run on this database.
+drc run on top-route-10 was stopped once to free memory for the ECO round
+(the router had been killed once for memory) and run again on its own at
+-j 6::
+
+    PASS  drc          3 of 3 items passed, 2657 s
+          note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+
+The RTL-level checks (lock, design, bench, coverage, mutants, gatesim, rtl)
+were not run on this database, so the top has no whole run this round.
 
 ECO round top-eco-3
 ~~~~~~~~~~~~~~~~~~~

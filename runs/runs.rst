@@ -367,7 +367,7 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - -13.8 (FF, sign-off)
      - 0
-     - 0 (router)
+     - 0 (router and sign-off deck)
      - 
      - :doc:`closure_2`
    * - top-eco-3

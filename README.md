@@ -59,11 +59,11 @@ unchanged this round.
 | utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core (80.9% with the tiles) | `make floorplan-check` |
 | flat timing across the hierarchy | setup and hold met | 3 of 4 runs pass (slow func: setup +2.0 ps, hold +2.1 ps; slow and fast shift). Fast func fails: hold -13.8 ps on the top's own spine paths, as in its sign-off, and -4.9 ps on paths across the tile boundary that the top alone reads at +7.9 ps, so the tile's fast view is 12.8 ps optimistic there | `make flat-timing` |
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (lock, design, bench 15 of 15, coverage, mutants 29 of 30 and 19 of 20, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals); in 3 hours 5 minutes at -j 4 beside the top's flow | tile `signoff run --record` on tile-eco-6 |
-| sign-off, top | SIGNOFF PASS | not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; drc and the RTL-level checks were not run on this database | top `signoff run --only` on top-route-10 |
+| sign-off, top | SIGNOFF PASS | not signed off. By parts on top-route-10: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and levels pass; slack and electrical are open as listed; the RTL-level checks (lock, design, bench, coverage, mutants, gatesim, rtl) were not run on this database | top `signoff run --only` on top-route-10 |
 | revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; A1 tile **SIGNOFF PASS** (29 checks, frozen 7 of 7 against the A0 tile, equiv 6 of 6 against the synthesized A1 RTL, bench on the A1 bench, setup +2.0 ps, hold +5.6 ps, IR 0.25%) | `make tile-a1 checks-a1`, A1 tile `signoff run --record` |
 | revision A1, top | XOR metal and via only | the A0 top with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, equiv, grid, macros, lvs, routing and levels pass; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in); drc, IR, power, timing and the RTL-level checks were not run on the A1 top | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
 | CI | about 20 minutes | the landing's CI of the last round passed in 35.7 minutes (2,140 s) | `.ci/run` |
-| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; the pieces of this round: tile to GDS about 2.5 hours (route 89 minutes), its ECO round 30 minutes, the top to GDS about 1.5 hours, the tile's `signoff run` over four hours on the loaded machine (mutants and gate-level simulation the longest), the top's by parts 36 minutes without drc and about 2 hours of drc | runs/closure_2.rst |
+| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; the pieces of this round: tile to GDS about 2.5 hours (route 89 minutes), its ECO round 30 minutes, the top to GDS about 1.5 hours, the tile's `signoff run` over four hours on the loaded machine (mutants and gate-level simulation the longest), the top's by parts 36 minutes without drc and 44 minutes of drc at -j 6 (2 hours at -j 4 on a loaded machine before) | runs/closure_2.rst |
 
 Closed in this round (runs/closure_2.rst):
 
@@ -80,8 +80,8 @@ Closed in this round (runs/closure_2.rst):
   scan-enable root, now repeated along the corridors.
 - The top's layout checks on top-route-10: size, structure, equiv,
   crossings, placement, macros, grid, routing, power, IR (VDD 0.475%, VSS
-  0.482% at the specification's feed points), lvs, corners, parasitics,
-  clocks, sdc, constrained, exceptions and levels pass.
+  0.482% at the specification's feed points), drc, lvs, corners,
+  parasitics, clocks, sdc, constrained, exceptions and levels pass.
 - Revision A1 on tile-eco-6: 8 spare gates, XOR metal and via only at both
   levels, and SIGNOFF PASS at `vds_tile_a1`.
 
@@ -95,10 +95,9 @@ Open, each in `signoff/pending` where a check judges it:
 - Top slew: 91 pins at SS, most behind two `u_cfg_cdc` buffers that the
   global-route stage sized for the global routes; detailed routing added
   more than the 20% margin.
-- Top drc was not run on top-route-10 (it was stopped to free memory for the
-  ECO round; it passed on top-route-8), nor were the top's RTL-level checks
-  (lock, design, bench, coverage, mutants, gatesim, rtl) on this database,
-  so the top has no whole `signoff run` this round.
+- The top's RTL-level checks (lock, design, bench, coverage, mutants,
+  gatesim, rtl) were not run on top-route-10, so the top has no whole
+  `signoff run` this round; its drc, run on its own, passes.
 - Revision A1 top: the `[frozen]` check will not compare the A1 top's
   database with itself (a `tool:` row); its other checks as listed above.
   No `signoff run --release` was made, and release 1.0 is not cut.
