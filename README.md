@@ -19,8 +19,8 @@ the merge at the east end. The routed tile of run tile-eco-6 is in
 ## Status
 
 The tile is signed off in both revisions (SIGNOFF PASS at `vds_tile` and
-`vds_tile_a1`); the top is not, so the design is not signed off. The figures below come from one chain of the main
-build, at the flow of commit 179d018: the tile of run tile-route-5 (the
+`vds_tile_a1`); the top is not, so the design is not signed off. The
+figures below come from one chain of the main build, at the flow of commit 179d018: the tile of run tile-route-5 (the
 committed flow's stages to GDS) with its ECO round tile-eco-6, its views,
 the top on those views from synthesis to GDS (run top-route-10; its ECO
 round was stopped in the router and is not taken), the sign-off runs and
@@ -101,6 +101,10 @@ Open, each in `signoff/pending` where a check judges it:
 - Revision A1 top: the `[frozen]` check will not compare the A1 top's
   database with itself (a `tool:` row); its other checks as listed above.
   No `signoff run --release` was made, and release 1.0 is not cut.
+- Flat timing, fast func: besides the top's own hold misses, paths across
+  the tile's boundary miss hold by 4.9 ps flat, while the top alone reads
+  +7.9 ps with the tile's fast view: the views are optimistic there by
+  12.8 ps, which neither level's sign-off sees.
 - Top idle power: the top's own cells idle at 32.98% of their full load,
   most of it the clock trunk and delay buffers that run while every gate is
   closed (the block as a whole: 6.21%).
