@@ -75,7 +75,15 @@ from the project's own flat timing script on the same databases. The tile's
 Liberty views are written one corner a session from its extracted
 parasitics and the ``func`` constraints, with the clock source latency set to
 zero. The clock pin's driver is not counted into their arcs, so the
-integrator adds the real driver and load of each port.
+integrator adds the real driver and load of each port. Each output has one
+clock-to-output arc, the late path timed without derates (OpenSTA's
+``write_timing_model`` sets them aside), and a timer uses that one arc for
+early and late arrivals alike. Timed flat with the tile's parasitics, the
+early path is 0.88 (SS) to 0.90 (FF) of the arc, and the late path 1.02 to
+1.03 of it. The top's constraints therefore derate the tile's library cell
+early by 0.88 and late by the common 1.05; an SoC that reads the views
+needs the same early derate, or its hold across the tile's outputs reads up
+to 23 ps better than the silicon's.
 
 ``MANIFEST.txt`` lists every file with its checksum and source, and the
 verdict of each level's sign-off run. The hand-off stops when a file that a

@@ -22,8 +22,9 @@ VDS_TILE_A1_IN = $(VDS_A1_START_IN) $(VDS_A1_PATCH) $(addprefix $(VDS_SCRIPTS)/,
 VDS_TILE_A1_VIEWS_IN = $(VDS_TILE)/stamps/a1.sha256 $(VDS_SCRIPTS)/tile_views.tcl
 
 # The A1 top is the A0 top's routed database, unchanged, whose GDS is merged
-# again with the A1 tile's. Its start is the signed A0 top (variant base).
-VDS_TOP_A1_SOURCE ?= $(VDS_TOP_RESULTS)
+# again with the A1 tile's. Its start is the signed A0 top, the variant that
+# signoff/vds_top.toml names (base or eco).
+VDS_TOP_A1_SOURCE ?= $(VDS_FINAL_TOP)
 VDS_TOP_A1 := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/a1
 vds_top_a1 = $(call vds_orfs,vds_top) FLOW_VARIANT=a1 VDS_TILE_VIEWS=$(VDS_TILE_A1_VIEWS) VDS_TILE_INSERTION=view
 VDS_TOP_A1_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
@@ -31,6 +32,9 @@ VDS_TOP_A1_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 ifeq ($(VDS_TOP_A1_SOURCE),$(VDS_TOP_RESULTS))
 VDS_TOP_A1_START_IN = $(VDS_TOP)/stamps/final.sha256
 VDS_TOP_A1_START_BUILT = $(VDS_TOP)/stamps/final.done
+else ifeq ($(VDS_TOP_A1_SOURCE),$(VDS_TOP_ECO))
+VDS_TOP_A1_START_IN = $(VDS_TOP)/stamps/eco.sha256
+VDS_TOP_A1_START_BUILT = $(VDS_TOP)/stamps/eco.done
 else
 VDS_TOP_A1_START_IN = $(addprefix $(VDS_TOP_A1_SOURCE)/,$(VDS_TOP_A1_FILES))
 VDS_TOP_A1_START_BUILT =

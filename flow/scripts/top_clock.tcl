@@ -252,6 +252,8 @@ global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
 # Without -repair_clock_nets, which would add repeaters to the trunk of its
-# own accord.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $tree_nets]
+# own accord. CTS_ARGS replaces the stock flags, CTS_BUF_LIST among them, so
+# the buffer list is given again here: without it the builder took BUFx24
+# for every tree buffer (run top-route-10).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 utl::report "clock trunk: root at [ord::dbu_to_microns $root_x] um, [llength $tree_nets] nets for the tree builder"

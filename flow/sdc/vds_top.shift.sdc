@@ -40,6 +40,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The tile's timing view gives each output one clock-to-output arc: the late
+# path, timed with the derates set aside (write_timing_model times the block
+# without them and keeps the max arrival), so the early derate above leaves
+# it optimistic for hold. Timed flat with the tile's own parasitics on
+# tile-eco-6, the early path to vx_data[3] is 0.88 of the view's arc at SS
+# (430.1 against 489 ps) and 0.90 at FF (245.6 against 273 ps); the late
+# path is 1.02 to 1.03 of it, within the late derate above. The tile's arcs
+# are therefore derated early by 0.88 (flat timing across the hierarchy
+# checks the result). Timed flat, the tile is cells and has no view.
+set tile_view [get_lib_cells -quiet */vds_tile]
+if {[llength $tile_view]} {
+  set_timing_derate -early 0.88 -cell_delay $tile_view
+}
+
 source /opt/signoff/sdc.tcl
 
 # core_clk ports
