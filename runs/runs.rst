@@ -380,6 +380,76 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 1,329
      - 
      - :doc:`closure_2`
+   * - top10-newsdc
+     - vds_top
+     - sign-off slack of top-route-10 with the tile's view arcs derated early by 0.88: hold misses at FF 28 to 93 endpoints (the paths from the tile outputs now count)
+     - +29.6 (sign-off)
+     - 0
+     - -13.8 (FF, sign-off)
+     - 
+     - 
+     - 
+     - :doc:`closure_3`
+   * - top-route-11
+     - vds_top
+     - base flow on the new constraints; stopped at the tree stage (DPL-0017 in the merge fence), then with 60 um legalization reach at global routing (30 extra rounds on overflow); not taken
+     - 
+     - 
+     - 
+     - overflow
+     - not routed
+     - 
+     - :doc:`closure_3`
+   * - cts-test-1 to 4
+     - vds_top
+     - the tree stage alone on one placed database: the committed scripts and previous constraints (DPL-0017 again), two with a list of each fence's members outside it (13 tree buffers over the merge fence's edge, then 2 trunk buffers and 2 gates), and the fix (largest move 1.7 um)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_3`
+   * - top-eco-4
+     - vds_top
+     - ECO round on top-route-10 with the new constraints (141 hold buffers, 12 drivers sized, wires of 1,675 neighbouring nets taken up); the router stopped three times on DRT-1231 and was stopped; not taken
+     - 
+     - 
+     - +5.0 (before routing)
+     - 
+     - 6,284 (first pass of the 4th attempt)
+     - 
+     - :doc:`closure_3`
+   * - top-route-12
+     - vds_top
+     - the committed flow's top on the new constraints, with the fence fix and the tree's buffer list
+     - passes (sign-off); +13.7 (flow report)
+     - 0
+     - -12.2 (FF, sign-off, 3 endpoints)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`closure_3`
+   * - tile-release-1
+     - vds_tile
+     - ``signoff run --release`` on tile-eco-6: SIGNOFF PASS, 29 checks
+     - +2.0 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 
+     - 0
+     - 
+     - :doc:`closure_3`
+   * - tile-a1-release-1
+     - vds_tile_a1
+     - ``signoff run --release`` on the A1 tile: SIGNOFF PASS, 30 checks
+     - +2.0 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 
+     - 0
+     - 
+     - :doc:`closure_3`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

@@ -50,6 +50,7 @@ run_level() {
   local verdict=$(grep "^idle-power \(PASS\|FAIL\)" "$out/power_$name.log")
   [ -n "$verdict" ] || fail "no verdict from the $name level (exit $status), see $out/power_$name.log"
   echo "idle-power $name level ${verdict#idle-power }"
+  grep -q "^idle-power FAIL" <<< "$verdict" && failed_levels="$failed_levels $name"
   if [ $status != 0 ] && ! grep -q "^idle-power FAIL: .* ratio " <<< "$verdict"; then
     fail "$name level: ${verdict#idle-power FAIL: }"
   fi
@@ -58,6 +59,7 @@ run_level() {
   eval "${name}_idle=${BASH_REMATCH[1]} ${name}_load=${BASH_REMATCH[2]}"
 }
 
+failed_levels=
 tile_spef=${VDS_POWER_TILE_SPEF:-}
 run_level tile "$tile_db" "$tile_spef" "$([ -n "$tile_spef" ] || echo placement)" "$tile_scopes"
 level=vds_tile
@@ -79,4 +81,6 @@ print("%s idle %.4f mW, full load %.4f mW, ratio %.2f%%, limit %.0f%%" % (
 PY
 ) || fail "cannot combine the levels"
 echo "idle-power ${verdict%% *}: $level standard cells, corner $corner: ${verdict#* }"
+# Each level is held to the limit too, not only the block.
+[ -z "$failed_levels" ] || fail "level over the limit:$failed_levels"
 [ "${verdict%% *}" = PASS ]
