@@ -54,3 +54,88 @@ proc ::vds_eco_slew_upsize {share limit} {
   }
   utl::report "slew: $upsized drivers upsized, $left over [format %.0f $target] ps with no larger size"
 }
+
+# Loads split into groups, for nets whose slew is the wire's: a driver of
+# many loads on the thin lower layers sees a small output slew and a large
+# one at its far loads, which no size of driver mends (on round top-eco-6,
+# 90 loads of a u_cfg_cdc enable within 13 x 18 um, 0.45 ns at SS behind a
+# BUFx24). A net with more than group loads and a load over share times
+# limit ps has its loads halved along the longer side of their box until each
+# group holds at most group, and each group gets a buffer of the given cell
+# at its centre. Returns the buffers placed.
+proc ::vds_eco_halve_loads {iterms group} {
+  if {[llength $iterms] <= $group} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::vds_eco_halve_loads [lrange $sorted 0 [expr {$half - 1}]] $group] \
+    [::vds_eco_halve_loads [lrange $sorted $half end] $group]]
+}
+
+proc ::vds_eco_split_loads {share limit group cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 1132 "split: no cell $cell"
+  }
+  set target [expr {$share * $limit}]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $group} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $target} {
+      lappend wide [list $net $loads $worst]
+    }
+  }
+  set placed {}
+  foreach entry $wide {
+    lassign $entry net loads worst
+    set groups [::vds_eco_halve_loads $loads $group]
+    foreach members $groups {
+      set index [llength $placed]
+      set buffer [odb::dbInst_create $block $master split_load_$index]
+      set out [odb::dbNet_create $block split_load_${index}_net]
+      set sx 0
+      set sy 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      set x [expr {$sx / [llength $members] - [$master getWidth] / 2}]
+      set y [expr {$sy / [llength $members]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend placed $buffer
+    }
+    utl::report [format "split: %s, %d loads (%.0f ps at the worst) in %d groups" \
+      [$net getName] [llength $loads] $worst [llength $groups]]
+  }
+  utl::report "split: [llength $wide] nets, [llength $placed] buffers"
+  return $placed
+}

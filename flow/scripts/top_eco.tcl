@@ -6,7 +6,9 @@
 #  - long nets whose buffers legalization had pushed off their route, and
 #    the unbuffered test_mode and scan-enable nets, rebuilt with repeaters
 #    along the spine and the side strips (top_corridor.tcl);
-#  - drivers upsized where their loads see too much slew (slew_upsize.tcl).
+#  - drivers upsized where their loads see too much slew, and the loads of
+#    wide nets split into groups with a buffer each (slew_upsize.tcl), then
+#    repeaters where neither mends it (repair_design).
 # New and resized cells are legalized with the rest held, the wires of every
 # changed net are taken up, and the router runs again.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -200,6 +202,30 @@ if {$::env(VDS_ECO_CORRIDOR)} {
 # upsized in place, last, so that no repair follows on a bare swap.
 source $::env(VDS_ROOT)/flow/scripts/slew_upsize.tcl
 ::vds_eco_slew_upsize 0.85 320.0
+::vds_eco_split_loads 0.85 320.0 $::env(VDS_ECO_SPLIT_GROUP) $::env(VDS_ECO_SPLIT_CELL)
+
+# Nets that sizing cannot mend get repeaters. On top-route-12, 36 of the 40
+# pins over the limit were loads of one u_cfg_cdc buffer, whose slew is the
+# wire's (369 ps at SS, 401 at FF, already a BUFx16f), and registers keep
+# their size, so a register's output over a long wire (a spine voxel stage's
+# QN into the next stage's SI, 379 ps) was left too. repair_design buffers
+# them on the extracted parasitics, as the tile's round does. Hold is
+# repaired again afterwards for any path that the new repeaters changed.
+if {$::env(VDS_ECO_SLEW_MARGIN) >= 0} {
+  # repair_design estimates the nets that the edits changed from their global
+  # routes, which an ECO has not made yet (RSZ-0074 on a resized cell's net,
+  # run top-eco-6). Every net is estimated from placement, and the extraction
+  # read again over it for the nets it names.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
+  repair_design -slew_margin $::env(VDS_ECO_SLEW_MARGIN) -verbose
+  set_false_path -hold -to $shift_pins
+  repair_timing -hold -hold_margin $::env(VDS_ECO_HOLD_MARGIN) -verbose
+  unset_path_exceptions -hold -to $shift_pins
+  repair_timing -hold -hold_margin $::env(VDS_SHIFT_HOLD_MARGIN) -verbose
+}
 
 report_eco_timing "after the edits, before routing (new nets carry no parasitics)"
 
@@ -216,12 +242,25 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# New and resized cells keep VDS_ECO_PAD sites clear on each side, so that
+# they leave their neighbours' pins room for access points.
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dpl::set_padding_inst $inst $::env(VDS_ECO_PAD) $::env(VDS_ECO_PAD)
+    incr padded
+  }
+}
+utl::report "$padded new or resized cells padded by $::env(VDS_ECO_PAD) sites on each side"
 foreach inst $::vds_corridor::created {
   set intended([$inst getName]) [$inst getLocation]
 }
 detailed_placement -max_displacement $::env(VDS_LEGAL_REACH)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  dpl::set_padding_inst $inst 0 0
 }
 utl::report "[llength $locked] cells held in place"
 set moved {}
@@ -300,6 +339,20 @@ if {[info exists ::env(VDS_ECO_STOP_AFTER_GRT)]} {
 }
 
 # detailed route
+# With VDS_ECO_FULL_ROUTE at 1 the wires of every signal net are taken up and
+# the router routes the whole top again on the global routes (the new nets'
+# and the kept guides of the rest). Routed incrementally, rounds top-eco-4 and
+# top-eco-5 stopped on pins without an access point (DRT-1231) on registers
+# whose nets and cells no edit had touched, a new pin on each attempt; the
+# base flow's router, which starts with no wires, met none.
+if {$::env(VDS_ECO_FULL_ROUTE)} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { lappend all_nets $net }
+  }
+  set ::vds_eco_nets [destroy_wires $all_nets]
+  utl::report "full route: wires taken up on [llength $::vds_eco_nets] nets"
+}
 # A pin without an access point (DRT-1231) stops the router, even on a net
 # that no edit touched. The wires of the nets named are taken up as well and
 # the router runs again.
