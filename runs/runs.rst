@@ -450,6 +450,56 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - 
      - :doc:`closure_3`
+   * - top-eco-5
+     - vds_top
+     - ECO round on top-route-12, new cells padded by 3 sites, hold margin 5 ps, incremental route; the router stopped on DRT-1231 on an untouched register, not taken
+     - 
+     - 
+     - 
+     - 
+     - stopped (DRT-1231)
+     - 
+     - :doc:`closure_4`
+   * - top-eco-6
+     - vds_top
+     - ECO round on top-route-12 with repair_design and a full detailed route: 53 hold buffers, 9 repeaters, 9 drivers sized (first attempt stopped on RSZ-0074 before routing); hold closed, but 68 slew pins at SS (worst 0.454 ns) behind one repeater, not taken
+     - passes (sign-off); +21.8 (flow report)
+     - 0
+     - passes (sign-off); +6.1 (flow report)
+     - 
+     - 0 (router)
+     - 
+     - :doc:`closure_4`
+   * - top-eco-7
+     - vds_top
+     - ECO round on top-route-12 as top-eco-6 with the loads of wire-bound nets split into groups: 53 hold buffers, 23 group buffers, 8 repeaters, 9 drivers sized; full route; slack, electrical and clocks pass (the top's signed database)
+     - +21.5 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 
+     - 0 (router)
+     - 5,619
+     - :doc:`closure_4`
+   * - top-release-1
+     - vds_top
+     - ``signoff run --release`` on top-eco-7: 29 checks pass; SIGNOFF FAIL on ``record`` alone (one bench figure not yet in runs/signoff.csv), 91 minutes at -j 10
+     - +21.5 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 
+     - 0
+     - 5,619
+     - :doc:`closure_4`
+   * - top-a1-release-1
+     - vds_top_a1
+     - ``signoff run --release`` on the A1 top of top-eco-7, stopped after 10 checks had passed, to give its cores to the record runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_4`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

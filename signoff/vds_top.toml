@@ -2,11 +2,12 @@ include = ["signoff/vds_top.limits.toml", "signoff/vds_top.feed.toml"]
 design = "design.json"
 patience = 4
 
-# The routed top (variant base) is the signed database. The ECO round on it
-# (variant eco, make top-eco) is judged with -D variant=eco; its first run
-# made timing and routing worse and is not taken (runs/top_eco.rst).
+# The signed database is the ECO round (variant eco, make top-eco) on the
+# routed top (variant base, make top-final): hold buffers and repeaters on
+# the extracted parasitics, and the whole top routed again (runs/closure_4.rst).
+# The base top alone is judged with -D variant=base.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/vds_top/results/1_synth.v"

@@ -2,11 +2,11 @@ include = "signoff/vds_top.limits.toml"
 design = "design_a1.json"
 patience = 4
 
-# The A1 top is the signed A0 top (variant base), unchanged but for its GDS,
+# The A1 top is the signed A0 top (variant eco), unchanged but for its GDS,
 # which make top-a1 merges again with the A1 tile's (variant a1).
 [vars]
 variant = "a1"
-start = "build/flow/vds_top/results/asap7/vds_top/base/6_final.odb"
+start = "build/flow/vds_top/results/asap7/vds_top/eco/6_final.odb"
 
 [files]
 synth = "build/flow/vds_top/results/1_synth.v"

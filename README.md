@@ -1,35 +1,41 @@
 # Livenza-VDS
 
 Livenza-VDS is the octree voxel downsampler of a lidar mapping SoC. Points
-arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels per
-axis and are steered by root octant to eight hardened tiles. Each tile inserts
-its points into a ten-level pointer-linked octree in four node and four leaf
-SRAMs, and at batch end walks the tree and emits one centroid record per
-voxel. A round-robin merge returns the records and one trailer per batch on a
-second 128-bit AXI4-Stream. The block is implemented on ASAP7 at 800 MHz
-(SS, 0.63 V, 100 C) as `vds_top` with eight instances of `vds_tile`.
+arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels
+per axis and are steered by root octant to eight hardened
+tiles. Each tile inserts its points into a ten-level pointer-linked octree
+in four node and four leaf SRAMs, and at batch end walks the tree and emits
+one centroid record per voxel. A round-robin merge returns the records and
+one trailer per batch on a second 128-bit AXI4-Stream. The block is
+implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as `vds_top` with eight
+instances of `vds_tile`, in two revisions: A0 and the metal-only A1.
 
-![routed top](runs/vds_top_route.png)
+![routed top](runs/vds_top_small.png)
 
-The routed top of run top-route-12: eight tiles in two rows about the spine,
+The routed top of run top-eco-7: eight tiles in two rows about the spine,
 the APB fence in the north-west corner, the quantizer in the west strip and
-the merge at the east end. The routed tile of run tile-eco-6 is in
-`runs/vds_tile_route.png`.
+the merge at the east end (full size: `runs/vds_top_eco.png`; the routed
+tile of run tile-eco-6: `runs/vds_tile_route.png`).
 
 ## Status
 
 The tile is signed off in both revisions: SIGNOFF PASS at `vds_tile` and
-`vds_tile_a1`, each also with `signoff run --release`. The top is not
-signed off, so the design is not, and release 1.0 is not cut. The figures
-below come from one chain in the main build at the flow of commit 3bf47c6: the tile
-of run tile-route-5 with its ECO round tile-eco-6 and its views (unchanged
-since the last round), and the top on those views from the committed flow
-(run top-route-12, floorplan to GDS; its synthesis is that of the stopped
-run top-route-11 on the same inputs), with the sign-off checks and the own
-checks on those databases. Slack, power and IR drop rest on the
-typical-only SRAM view with a 10% derate and are estimates. The RTL is
-frozen at the manifest `signoff/rtl_freeze.sha256` (`make rtl-freeze`),
-unchanged this round.
+`vds_tile_a1`, each also with `signoff run --release`. The top's hold and
+slew are closed by its ECO round (top-eco-7), and its whole `signoff run
+--release` passes every check but `record`, which missed one bench figure
+that had never been recorded. The figure is recorded now, and the release
+run has to be run again: until it gives SIGNOFF PASS the top is not signed
+off, so the design is not, and release 1.0 is not cut.
+
+The figures below come from one chain in the main build, at the flow of
+commit 95b45b1: the tile of run tile-route-5 with its ECO round tile-eco-6
+and its views, the top on those views (run top-route-12, floorplan to GDS,
+built by the flow of commit 3bf47c6, whose base stages are unchanged since)
+with its ECO round top-eco-7, the A1 ECO of the tile and the A1 top on them,
+the sign-off runs and the own checks on those databases. Slack, power and
+IR drop rest on the typical-only SRAM view with a 10% derate and are
+estimates. The RTL is frozen at the manifest `signoff/rtl_freeze.sha256`
+(`make rtl-freeze`), unchanged since its freeze.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,65 +50,60 @@ unchanged this round.
 | tile slew and capacitance | 0.32 ns at SS | none over | tile-eco-6, sign-off electrical |
 | tile clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 16.5 ps, clock slew 26.2 ps | tile-eco-6, sign-off clocks |
 | tile clock insertion, SS | as low as the tree allows | registers 365 to 489 ps, mean 390 ps; memories 372 to 423 ps | `make clock-tree-tile` on tile-eco-6 |
-| top setup WNS, SS, extracted | 0 | passes in every mode and corner (flow report +13.7 ps) | top-route-12, sign-off slack |
-| top hold WNS | 0 | FF -12.2 ps on 3 endpoints in func and shift, worst `u_core_reset_sync/sync_q` to a spine voxel stage's SI pin; TT and SS pass (top-route-10: FF -13.8 ps on 28 endpoints, 93 once the tile's outputs were derated) | top-route-12, sign-off slack |
-| top slew | 0.32 ns | 40 pins over at SS (38 at TT, 43 at FF), worst 0.379 ns on a spine scan input and 0.369 ns on `u_cfg_cdc` loads (91 on top-route-10) | top-route-12, sign-off electrical |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | pass | top-route-12, sign-off clocks |
-| top detailed route | no violation | 0 after 6 passes (43 minutes at 8 threads) | top-route-12 |
-| top clock tree | as few buffers as the balance needs | 506 delay buffers, 6,238 hold buffers after the tree and 243 after global routing (top-route-10: 508, 6,357 and 353) | top-route-12 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 1.33%, VSS 1.54% at the specification's feed points, on 307.1 mW of which 299.4 mW is the tiles' counted as macro power (top-route-10's run had 8.65 mW in all and read 0.475% and 0.482%) | sign-off ir |
-| SLVT share | at most 32% per level | tile 0.4%, top 0.6% (224 of 40,419 cells) | `make slvt-share-tile`, `make slvt-share-top` |
-| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW, 2.10 mW of it clock) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-route-12 |
+| top setup WNS, SS, extracted | 0 | +21.5 ps (top-route-12: +13.7 ps) | top-eco-7, sign-off slack |
+| top hold WNS | 0 | +6.7 ps at FF, +12.4 ps at TT, +13.8 ps at SS (top-route-12: -12.2 ps at FF on 3 endpoints) | top-eco-7, sign-off slack |
+| top slew and capacitance | 0.32 ns | none over; worst 0.303 ns at SS (top-route-12: 40 pins over at SS) | top-eco-7, sign-off electrical |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 35.1 ps at SS, clock slew 44.5 ps | top-eco-7, sign-off clocks |
+| top detailed route | no violation | 0 after 7 passes of the ECO round's full route | top-eco-7 |
+| top clock tree | as few buffers as the balance needs | 506 delay buffers, 6,238 hold buffers after the tree and 243 after global routing, 53 in the ECO round (top-route-10: 508, 6,357 and 353) | top-route-12, top-eco-7 |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 1.33%, VSS 1.54% at the specification's feed points, on 307.1 mW of which 299.4 mW is the tiles' counted as macro power | sign-off ir |
+| SLVT share | at most 32% per level | tile 0.4%, top 0.6% (224 of 40,503 cells) | `make slvt-share-tile` on tile-eco-6, `make slvt-share-top` on top-eco-7 |
+| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW, 2.10 mW of it clock) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-eco-7 |
 | tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 |
-| top spare cells | 1% of cell area, flops on chains, spread | 1.18% (65.2 of 5,545.4 um2), every spare flop on a chain, farthest free spot 38.2 um from a spare gate (at most 40) | `make spare-check-top` on top-route-12 |
-| scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-route-12 |
+| top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,554.1 um2), every spare flop on a chain, farthest free spot 38.2 um from a spare gate (at most 40) | `make spare-check-top` on top-eco-7 |
+| scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-eco-7 |
 | four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, 8 of 8 points taken | `make reset-4state` |
 | utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core; outlines within 2% of their ratios; channels 3.7 and 4.1 um (at most 12) | `make floorplan-check` |
-| flat timing across the hierarchy | setup and hold met | 3 of 4 runs pass: slow func (setup +2.0 ps, hold +9.3 ps), fast shift (hold +6.1 ps), slow shift (hold +29.8 ps). Fast func fails on the top's own 3 hold endpoints (-12.2 ps, as in its sign-off). Across the tile boundary hold passes: +19.6 ps flat at FF, +37.9 ps at SS, and the top alone reads 5.9 and 8.9 ps less, so the views are no longer optimistic | `make flat-timing` on tile-eco-6 and top-route-12 |
+| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +12.9 ps; fast func hold +5.6 ps (inside the tile); fast shift hold +10.8 ps; slow shift hold +34.4 ps. Across the tile boundary hold is +19.9 ps flat at FF and +13.8 ps for the top alone, so the views stay on the safe side; the top's own paths read +6.2 ps flat and +6.7 ps alone | `make flat-timing` on tile-eco-6 and top-eco-7 |
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, also with `--release`: 29 checks pass, in 65 minutes at -j 4 | tile `signoff run --release` on tile-eco-6 |
-| sign-off, top | SIGNOFF PASS | not signed off. By parts on top-route-12: size, structure, equiv, crossings, placement, macros, grid, routing, power, ir, drc (389 windows, 60 minutes at -j 4), lvs, corners, parasitics, clocks, sdc, constrained and exceptions pass; slack and electrical are open as listed. The RTL-level checks lock, design, bench 16 of 16, coverage (100% of lines, 99.8% of branches) and mutants (27 of 30, 17 of 20) pass on their own; gatesim and rtl were not run on this netlist; no whole `signoff run` of the top | top `signoff run --only` |
+| sign-off, top | SIGNOFF PASS | not signed off. The whole `signoff run --release` on top-eco-7 passes 29 checks, among them slack, electrical, clocks, ir, drc (0 violations), lvs, bench (16 of 16), coverage (100% of lines, 99.8% of branches), mutants (27 of 30 and 17 of 20), gatesim and rtl, in 91 minutes at -j 10; it fails only `record`, on one bench figure that runs/signoff.csv did not yet hold (recorded since by `--record --only bench`). A second release run was started once the figure was recorded. | top `signoff run --release` on top-eco-7 |
 | revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; **SIGNOFF PASS** at `vds_tile_a1`, also with `--release` (30 checks, frozen 7 of 7 against the A0 tile) | `make tile-a1 checks-a1`, A1 tile `signoff run --release` |
-| revision A1, top | XOR metal and via only | the A0 top of top-route-12 with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, equiv, grid, macros, lvs, routing and levels pass; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in) | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
-| CI | about 20 minutes | the landing's CI of the last round passed in 33.3 minutes (1,998 s) | `.ci/run` |
-| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; from this round's pieces, about seven and a half hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes (synthesis and floorplan to GDS), the top's whole run about 1 hour 40 minutes (its mutants alone 100 minutes at -j 2), the A1 tile and top about 1.5 hours; the tile's run (65 minutes) and its checks go beside the top's flow | runs/closure_3.rst |
+| revision A1, top | XOR metal and via only | the A0 top of top-eco-7 with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, routing, slack, electrical, exceptions and constrained pass, and lock, design, grid, crossings, lvs, macros and equiv in a release run stopped before its end; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in). No whole run of the A1 top on top-eco-7 | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
+| CI | about 20 minutes | the landing's CI of the last round passed in 34.1 minutes (2,043 s) | `.ci/run` |
+| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst |
 
-Closed in this round (runs/closure_3.rst):
+Closed in this round (runs/closure_4.rst):
 
-- The tile's views across the boundary: each output's one arc is the late
-  path timed without derates, so the top read hold 12.8 ps (FF) to 22.8 ps
-  (SS) better than flat timing there. The top's constraints now derate the
-  tile's arcs early by 0.88, and flat timing across the boundary passes
-  (+19.6 ps flat, +13.7 ps for the top alone).
-- The top's tree stage stopped in legalization (DPL-0017): tree buffers
-  over the merge fence's edge and group members outside it sent the
-  legalizer into its fallback. They are moved inside first, and the tree
-  builder gets its buffer list again (every tree buffer had been a BUFx24).
-- The committed flow rebuilds the top again (top-route-12, 0 router
-  violations), with 3 hold endpoints and 40 slew pins left where
-  top-route-10 had 28 (93 with the derate) and 91.
-- `signoff run --release` passes on both tile revisions.
-- The top's RTL-level checks (lock, design, bench, coverage, mutants) pass.
+- Top hold: -12.2 ps at FF on 3 endpoints (top-route-12) to +6.7 ps, by the
+  ECO round top-eco-7 (53 hold buffers).
+- Top slew: 40 pins over at SS to none (worst 0.303 ns). Nine drivers were
+  sized; the loads of four nets whose slew is the wire's (up to 94 loads)
+  were split into groups of at most 16 with a buffer each; 8 repeaters
+  mended the rest.
+- The ECO round's router stops (DRT-1231 on registers that no edit had
+  touched): the round now routes the whole top again on its global routes,
+  0 violations in 7 passes.
+- Flat timing across the hierarchy: 4 of 4 runs pass.
+- The top's whole release run: 29 checks pass, `record` open as above.
+- The idle-power check's failing-input tests, after its exit-status change:
+  6 of 6 hold.
 
 Open, each in `signoff/pending` where a check judges it:
 
-- Top hold: -12.2 ps at FF on 3 endpoints (func and shift), scan inputs of
-  a spine voxel stage and the quantizer's spare flop, and one spine point
-  stage D pin. The ECO round that would mend them is not usable yet: on
-  top-route-10 its router stopped three times on pins that new hold buffers
-  had left without an access point (DRT-1231), and the round was stopped.
-- Top slew: 40 pins at SS, most on `u_cfg_cdc` loads and spine scan inputs.
-- No whole `signoff run` of the top: gatesim and rtl were not run on this
-  netlist, and the parts above were run one group at a time.
+- The top's verdict: the release run again, now that the record holds the
+  bench figure.
 - Revision A1 top: the `[frozen]` check will not compare the A1 top's
-  database with itself (a `tool:` row, run again this round with the same
-  message); the XOR stands in.
-- Top idle power of the top's own cells: 32.51% of their full load on
-  top-route-12, most of it the clock trunk and delay buffers that run while
-  every gate is closed (the block as a whole: 5.86%). `make idle-power-top`
-  now fails on a level over the limit, not only on the block.
+  database with itself (a `tool:` row, run again this round on top-eco-7
+  with the same message); the XOR stands in. No whole run of the A1 top on
+  top-eco-7, and its record holds no bench or power figures yet (the run
+  for them was stopped to give the cores to the top's release run).
+- Top idle power of the top's own cells: 32.51% of their full load, most
+  of it the ungated clock trunk and its delay buffers (the block as a
+  whole: 5.86%).
 - The `make signoff` wall time from an empty `build/` is not measured; the
   estimate from the pieces is over the six hours of one session.
-- No `signoff run --release` of the top, and release 1.0 is not cut.
+- `.ci/run` from a fresh clone with an empty HOME was not run this round.
+- Release 1.0 is not cut.
 
 ## Using it
 
@@ -118,7 +119,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-place`, `make top-place` | the flow of each level through placement |
 | `make tile-final`, `make top-final` | the flow of each level to GDS |
 | `make tile-eco` | one ECO round on the routed tile (far register clock pins to a nearer leaf, slew, setup and hold repair, reroute), written as the flow variant `eco`; the tile's views, its sign-off and revision A1 read the variant that `VDS_TILE_FINAL_VARIANT` names (now `eco`, round tile-eco-6) |
-| `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, long nets rebuilt with repeaters along the spine and side strips, reroute), written as the flow variant `eco`, which the top's sign-off and the routed-top checks read |
+| `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, drivers sized, the loads of wire-bound nets split into groups and repeaters for slew, then the whole top routed again on its global routes), written as the flow variant `eco`, which the top's sign-off, the A1 top, the hand-off and the routed-top checks read |
 | `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile that the views take (variant `eco`), written as the flow variant `a1`, and its hand-off views in `views_a1` |
 | `make tile-a1-synth` | synthesis of the A1 RTL (`make a1-rtl`) with the tile's settings, to `build/flow/vds_tile_a1/results/1_synth.v`, the netlist that the A1 sign-off's equivalence check compares with the A1 layout |
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
