@@ -40,6 +40,7 @@ vds_top,bench_idle_start_ns,2987.7
 vds_top,bench_input_points_per_cycle,1
 vds_top,bench_output_records_per_cycle,0.788
 vds_top,bench_short_batch_points_per_cycle,0.4307
+vds_top,bench_surface_points_per_cycle,0.8598
 vds_top,cell_area_um2,5619.31
 vds_top,core_area_um2,189378
 vds_top,die_area_um2,190339
