@@ -272,8 +272,18 @@ bench's surface-workload figure had never been recorded, since the record
 run before this one took the layout and timing checks only and the last
 whole recorded run of the top predates that figure. ``signoff run --record
 --only bench`` on the same database writes it (run after this one; see the
-table of runs). The release run has to be run again before the top is
-signed off; there was no time left in this round for its 91 minutes.
+table of runs). The record run of the bench afterwards (27 minutes at -j 8)::
+
+    PASS  bench        16 of 16 items passed, 1650 s
+    N/A   record       6 figures were written to runs/signoff.csv, not compared
+    figures: bench_input_points_per_cycle=1 bench_output_records_per_cycle=0.788 bench_idle_start_ns=2987.7 bench_idle_end_ns=5487.5 bench_short_batch_points_per_cycle=0.4307 bench_surface_points_per_cycle=0.8598
+
+The release run has to be run again before the top is signed off. A second
+one was started as soon as the record held the figure, at -j 7 beside the
+record runs; it had passed 18 checks (lock, placement, size, structure,
+design, grid, equiv, crossings, lvs, parasitics, electrical, slack,
+corners, macros, constrained, clocks, exceptions, sdc) and was in its drc,
+mutants and simulations when this round ended, so it gave no verdict.
 
 Figures of the release run: static IR drop VDD 1.33% (9.29 mV) and VSS
 1.54% (10.8 mV) at the specification's feed points, limit 2%; power 307.1 mW
@@ -301,6 +311,6 @@ ECO round 30 minutes and its views, the top from synthesis to GDS about
 about 40 of them), and the top's whole ``signoff run`` 91 minutes (its
 mutants 87 minutes and drc 86 minutes of it, side by side), then the A1
 top's run; the tile's runs and the own checks go beside. That is about
-7.5 to 8 hours, over the six hours of one session. The time goes to the
+7.5 to 8 hours, over the aim of about six hours. The time goes to the
 tile's flow (placement and routing of its 36,000 cells and 8 SRAMs), the
 top's two detailed routes (base and ECO) and the top's whole run.

@@ -500,6 +500,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_4`
+   * - top-bench-record-1
+     - vds_top
+     - ``signoff run --record --only bench`` on top-eco-7: bench 16 of 16, six figures recorded, among them the one that the release run missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_4`
+   * - top-release-2
+     - vds_top
+     - ``signoff run --release`` on top-eco-7 again, after the bench record: 18 checks had passed when the round ended; no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_4`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

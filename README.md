@@ -24,8 +24,9 @@ The tile is signed off in both revisions: SIGNOFF PASS at `vds_tile` and
 slew are closed by its ECO round (top-eco-7), and its whole `signoff run
 --release` passes every check but `record`, which missed one bench figure
 that had never been recorded. The figure is recorded now, and the release
-run has to be run again: until it gives SIGNOFF PASS the top is not signed
-off, so the design is not, and release 1.0 is not cut.
+run has to be run again (it takes about 90 minutes; the second one had not
+ended when this state landed): until it gives SIGNOFF PASS the top is not
+signed off, so the design is not, and release 1.0 is not cut.
 
 The figures below come from one chain in the main build, at the flow of
 commit 95b45b1: the tile of run tile-route-5 with its ECO round tile-eco-6
@@ -66,11 +67,11 @@ estimates. The RTL is frozen at the manifest `signoff/rtl_freeze.sha256`
 | utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core; outlines within 2% of their ratios; channels 3.7 and 4.1 um (at most 12) | `make floorplan-check` |
 | flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +12.9 ps; fast func hold +5.6 ps (inside the tile); fast shift hold +10.8 ps; slow shift hold +34.4 ps. Across the tile boundary hold is +19.9 ps flat at FF and +13.8 ps for the top alone, so the views stay on the safe side; the top's own paths read +6.2 ps flat and +6.7 ps alone | `make flat-timing` on tile-eco-6 and top-eco-7 |
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, also with `--release`: 29 checks pass, in 65 minutes at -j 4 | tile `signoff run --release` on tile-eco-6 |
-| sign-off, top | SIGNOFF PASS | not signed off. The whole `signoff run --release` on top-eco-7 passes 29 checks, among them slack, electrical, clocks, ir, drc (0 violations), lvs, bench (16 of 16), coverage (100% of lines, 99.8% of branches), mutants (27 of 30 and 17 of 20), gatesim and rtl, in 91 minutes at -j 10; it fails only `record`, on one bench figure that runs/signoff.csv did not yet hold (recorded since by `--record --only bench`). A second release run was started once the figure was recorded. | top `signoff run --release` on top-eco-7 |
+| sign-off, top | SIGNOFF PASS | not signed off. The whole `signoff run --release` on top-eco-7 passes 29 checks, among them slack, electrical, clocks, ir, drc (0 violations), lvs, bench (16 of 16), coverage (100% of lines, 99.8% of branches), mutants (27 of 30 and 17 of 20), gatesim and rtl, in 91 minutes at -j 10; it fails only `record`, on one bench figure that runs/signoff.csv did not yet hold (recorded since by `--record --only bench`). A second release run, started once the figure was recorded, had not ended when this state landed. | top `signoff run --release` on top-eco-7 |
 | revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; **SIGNOFF PASS** at `vds_tile_a1`, also with `--release` (30 checks, frozen 7 of 7 against the A0 tile) | `make tile-a1 checks-a1`, A1 tile `signoff run --release` |
 | revision A1, top | XOR metal and via only | the A0 top of top-eco-7 with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, routing, slack, electrical, exceptions and constrained pass, and lock, design, grid, crossings, lvs, macros and equiv in a release run stopped before its end; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in). No whole run of the A1 top on top-eco-7 | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
 | CI | about 20 minutes | the landing's CI of the last round passed in 34.1 minutes (2,043 s) | `.ci/run` |
-| `make signoff` wall time | one session, about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst |
+| `make signoff` wall time | about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst |
 
 Closed in this round (runs/closure_4.rst):
 
@@ -101,7 +102,7 @@ Open, each in `signoff/pending` where a check judges it:
   of it the ungated clock trunk and its delay buffers (the block as a
   whole: 5.86%).
 - The `make signoff` wall time from an empty `build/` is not measured; the
-  estimate from the pieces is over the six hours of one session.
+  estimate from the pieces is over the aim of about six hours.
 - `.ci/run` from a fresh clone with an empty HOME was not run this round.
 - Release 1.0 is not cut.
 
