@@ -298,7 +298,12 @@ lock, placement, size, structure, design, grid, crossings, lvs, macros and
 equiv when it was stopped to give its cores to the record runs. It could
 not have passed: ``frozen`` is the ``tool:`` row above, and the A1 top's
 record held no bench or power figures yet. ``signoff run --record --only
-bench,power`` on the A1 top writes them.
+bench,power`` on the A1 top then wrote them (bench and power pass; A1's
+filter gives 0.6222 records per cycle on the workload against A0's 0.788,
+and 306.8 mW)::
+
+    N/A   record       7 figures were written to runs/signoff.csv, not compared
+    figures: bench_input_points_per_cycle=1 bench_output_records_per_cycle=0.6222 bench_idle_start_ns=3097.7 bench_idle_end_ns=5597.5 bench_short_batch_points_per_cycle=0.4406 bench_surface_points_per_cycle=0.8598 power_mw=306.8
 
 
 ``make signoff`` wall time

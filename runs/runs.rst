@@ -510,6 +510,16 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_4`
+   * - top-a1-record-1
+     - vds_top_a1
+     - ``signoff run --record --only bench,power`` on the A1 top of top-eco-7: bench and power pass, seven figures recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_4`
    * - top-release-2
      - vds_top
      - ``signoff run --release`` on top-eco-7 again, after the bench record: 18 checks had passed when the round ended; no verdict

@@ -96,8 +96,7 @@ Open, each in `signoff/pending` where a check judges it:
 - Revision A1 top: the `[frozen]` check will not compare the A1 top's
   database with itself (a `tool:` row, run again this round on top-eco-7
   with the same message); the XOR stands in. No whole run of the A1 top on
-  top-eco-7, and its record holds no bench or power figures yet (the run
-  for them was stopped to give the cores to the top's release run).
+  top-eco-7; its bench and power figures are recorded for the next one.
 - Top idle power of the top's own cells: 32.51% of their full load, most
   of it the ungated clock trunk and its delay buffers (the block as a
   whole: 5.86%).
