@@ -35,7 +35,7 @@ VDS_FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,flat-timin
 .PHONY: scan-sim-tile scan-sim-top reset-4state slvt-share slvt-share-tile slvt-share-top spare-check-tile spare-check-top \
   clock-tree clock-tree-tile clock-tree-top \
   flat-timing flat-timing-slow flat-timing-fast $(VDS_FLAT_RUNS) \
-  idle-power-tile idle-power-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
+  idle-power-tile idle-power-top idle-power-breakdown-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
   checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test
 
 scan-sim-tile:
@@ -138,6 +138,20 @@ idle-power-top:
 	bash $(VDS_ROOT_DIR)/scripts/idle_power_sim.sh $(VDS_POWER_TOP_OUT) $(VDS_POWER_TILE_DB) $(VDS_POWER_TOP_DB)
 	bash $(VDS_ROOT_DIR)/scripts/idle_power.sh $(VDS_POWER_TOP_OUT) $(VDS_POWER_TOP_OUT)/load.vcd \
 	  $(VDS_POWER_TOP_OUT)/idle.vcd $(VDS_POWER_TILE_DB) $(VDS_POWER_TOP_DB) $(VDS_POWER_TOP_SPEF)
+
+# The top's standard-cell power by kind of cell (trunk, delay, split and tree
+# buffers, clock gates, registers, the rest) on the two gate-level runs that
+# idle-power-top leaves in its folder: a diagnosis with no pass bar.
+VDS_POWER_TT_LIBS = $(wildcard $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,L R SL,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_TT_nldm_2*.lib*))) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+idle-power-breakdown-top:
+	set -e; for run in idle load; do \
+	  VDS_POWER_LIBS='$(VDS_POWER_TT_LIBS)' VDS_POWER_DB=$(VDS_POWER_TOP_DB) VDS_POWER_SDC=$(basename $(VDS_POWER_TOP_DB)).sdc \
+	  VDS_POWER_SPEF=$(VDS_POWER_TOP_SPEF) VDS_POWER_VCD=$(VDS_POWER_TOP_OUT)/$$run.vcd VDS_POWER_SCOPE=vds_power_top/vds_tb/dut \
+	  openroad -no_init -threads 1 -exit $(VDS_ROOT_DIR)/scripts/idle_power_breakdown.tcl > $(VDS_POWER_TOP_OUT)/breakdown_$$run.log 2>&1 || true; \
+	  echo "$$run run:"; grep "^idle-power-breakdown" $(VDS_POWER_TOP_OUT)/breakdown_$$run.log || true; \
+	  grep -q "^idle-power-breakdown done" $(VDS_POWER_TOP_OUT)/breakdown_$$run.log; done
 
 # The RTL of both levels against the manifest written at freeze. After
 # freeze, an RTL change rewrites the manifest in the same commit, with the
