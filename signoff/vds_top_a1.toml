@@ -1,4 +1,4 @@
-include = "signoff/vds_top.limits.toml"
+include = ["signoff/vds_top.limits.toml", "signoff/vds_top.feed.toml"]
 design = "design_a1.json"
 patience = 4
 
