@@ -218,5 +218,7 @@ Status of the views
 -------------------
 
 The README gives the current status of the design, the commit that its
-figures come from, and which sign-off items are open. Until ``signoff``
-reports SIGNOFF PASS at both levels, the views are not signed off.
+figures come from, and which sign-off items are open. The views of a
+revision are signed off only where ``signoff`` reports SIGNOFF PASS at both
+levels of that revision; the README's status table gives the verdict and
+run of each level and revision.

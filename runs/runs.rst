@@ -530,6 +530,76 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_4`
+   * - top-release-3
+     - vds_top
+     - ``signoff run --release`` on top-eco-7 with the record complete: SIGNOFF PASS, 30 checks, 75 minutes at -j 14
+     - +21.5 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 
+     - 0
+     - 5,619
+     - :doc:`closure_5`
+   * - top-a1-release-2
+     - vds_top_a1
+     - ``signoff run --release`` on the A1 top, frozen against the A0 top's routed DEF: SIGNOFF PASS, 31 checks, 160 minutes at -j 5 beside other runs; its ir check took the M9 pin shapes as supplies, since the A1 configuration lacked the feed points, so it was run again
+     - +21.5 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 
+     - 0
+     - 5,619
+     - :doc:`closure_5`
+   * - top-a1-release-3
+     - vds_top_a1
+     - ``signoff run --release`` on the A1 top with the feed points: SIGNOFF PASS, 31 checks, IR drop 1.33% and 1.54%, 115 minutes at -j 8
+     - +21.5 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 
+     - 0
+     - 5,619
+     - :doc:`closure_5`
+   * - tile-release-2
+     - vds_tile
+     - ``signoff run --release`` on tile-eco-6 at commit 4c12d31, at -j 4 beside the A1 top's run: 13 checks had passed after 2 hours 50 minutes, behind four bench builds of 20 minutes each; no verdict when the round ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_5`
+   * - tile-a1-release-2
+     - vds_tile_a1
+     - ``signoff run --release`` on the A1 tile at commit 4c12d31, at -j 4 beside the A1 top's run: 22 checks had passed after 2 hours 50 minutes; no verdict when the round ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_5`
+   * - idle-power-breakdown-1
+     - vds_top
+     - ``make idle-power-breakdown-top`` on top-eco-7: 2.07 of the 2.80 mW idle in trunk, delay and tree buffers that no clock gate stops, 0.68 mW in register clock pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_5`
+   * - ci-clone-1
+     - both
+     - ``.ci/run`` from a fresh clone with an empty HOME and the lock beside it: passes in 66 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_5`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

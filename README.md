@@ -1,4 +1,4 @@
-# Livenza-VDS
+# Livenza-VDS: Release 1.0
 
 Livenza-VDS is the octree voxel downsampler of a lidar mapping SoC. Points
 arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels
@@ -19,91 +19,108 @@ tile of run tile-eco-6: `runs/vds_tile_route.png`).
 
 ## Status
 
-The tile is signed off in both revisions: SIGNOFF PASS at `vds_tile` and
-`vds_tile_a1`, each also with `signoff run --release`. The top's hold and
-slew are closed by its ECO round (top-eco-7), and its whole `signoff run
---release` passes every check but `record`, which missed one bench figure
-that had never been recorded. The figure is recorded now, and the release
-run has to be run again (it takes about 90 minutes; the second one had not
-ended when this state landed): until it gives SIGNOFF PASS the top is not
-signed off, so the design is not, and release 1.0 is not cut.
+Release 1.0: both levels of both revisions give SIGNOFF PASS with `signoff
+run --release`, the sign-off command of this project:
+
+| level | revision | verdict | run | commit |
+|---|---|---|---|---|
+| `vds_tile` | A0 | **SIGNOFF PASS**, 29 checks, 65 minutes at -j 4 | tile-release-1 on tile-eco-6 (runs/closure_3.rst) | 68d8e68 |
+| `vds_tile_a1` | A1 | **SIGNOFF PASS**, 30 checks, 64 minutes at -j 4 | tile-a1-release-1 on the A1 tile (runs/closure_3.rst) | 68d8e68 |
+| `vds_top` | A0 | **SIGNOFF PASS**, 30 checks, 75 minutes at -j 14 | top-release-3 on top-eco-7 | f6bb2b8 |
+| `vds_top_a1` | A1 | **SIGNOFF PASS**, 31 checks, 115 minutes at -j 8 | top-a1-release-3 on the A1 top | e14410c |
+
+The tile's verdicts come from the last round's release runs: no input of
+the tile's sign-off (RTL, bench, configurations, limits, record, databases)
+has changed since. Their runs at this round's commit were still going when
+this state landed (runs/closure_5.rst).
+
+The layer XOR of A1 against A0 differs only on metal and via layers at both
+levels (11 layers each). One own check fails and stays open: the top's own
+cells idle at 32.51% of their full load against the 15% that the project
+holds each level to (the block as a whole idles at 5.86% and passes). The
+`make signoff` wall time from an empty `build/` is not measured.
 
 The figures below come from one chain in the main build, at the flow of
 commit 95b45b1: the tile of run tile-route-5 with its ECO round tile-eco-6
 and its views, the top on those views (run top-route-12, floorplan to GDS,
 built by the flow of commit 3bf47c6, whose base stages are unchanged since)
 with its ECO round top-eco-7, the A1 ECO of the tile and the A1 top on them,
-the sign-off runs and the own checks on those databases. Slack, power and
-IR drop rest on the typical-only SRAM view with a 10% derate and are
-estimates. The RTL is frozen at the manifest `signoff/rtl_freeze.sha256`
-(`make rtl-freeze`), unchanged since its freeze.
+the sign-off runs and the own checks on those databases. The commit column
+gives the commit at which a run of this round started, or for runs of
+earlier rounds, own checks and syntheses the commit that landed their
+record. Slack, power and IR drop rest on the
+typical-only SRAM view with a 10% derate and are estimates. The RTL is
+frozen at the manifest `signoff/rtl_freeze.sha256` (`make rtl-freeze`),
+unchanged since its freeze.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| input rate, points per cycle | at least 1.0 | 1.0000 (also 1.0000 with 4 contexts) | bench `workload`; runs/input_rate.rst |
-| walk rate, cycles per record per tile | at most 8 | 7.90 to 7.98 (tiles 0 to 7) | probe build of bench `workload` (`make bench-probe`), commit 09ad3c3 |
-| tile cells (without buffers and ties) | ceiling 52,000 (estimate about 26,000) | 36,109 at `CONTEXTS` 8, 34,329 at 4 | synthesis (specification, Size) |
-| top logic cells (without buffers and ties) | ceiling 30,000 (estimate about 15,000) | 27,343 | top-route-11 synthesis |
-| tile outline | at most 18,600 um2 | 18,395 um2 (114.7 x 160.4 um) | tile-route-5 |
-| top outline | at most 192,500 um2 | 190,339 um2 (534.1 x 356.4 um) | top-route-12 |
-| tile setup WNS, SS, extracted | 0 | +2.0 ps | tile-eco-6, sign-off slack (release run) |
-| tile hold WNS | 0 | +5.6 ps at FF | tile-eco-6, sign-off slack (release run) |
-| tile slew and capacitance | 0.32 ns at SS | none over | tile-eco-6, sign-off electrical |
-| tile clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 16.5 ps, clock slew 26.2 ps | tile-eco-6, sign-off clocks |
-| tile clock insertion, SS | as low as the tree allows | registers 365 to 489 ps, mean 390 ps; memories 372 to 423 ps | `make clock-tree-tile` on tile-eco-6 |
-| top setup WNS, SS, extracted | 0 | +21.5 ps (top-route-12: +13.7 ps) | top-eco-7, sign-off slack |
-| top hold WNS | 0 | +6.7 ps at FF, +12.4 ps at TT, +13.8 ps at SS (top-route-12: -12.2 ps at FF on 3 endpoints) | top-eco-7, sign-off slack |
-| top slew and capacitance | 0.32 ns | none over; worst 0.303 ns at SS (top-route-12: 40 pins over at SS) | top-eco-7, sign-off electrical |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 35.1 ps at SS, clock slew 44.5 ps | top-eco-7, sign-off clocks |
-| top detailed route | no violation | 0 after 7 passes of the ECO round's full route | top-eco-7 |
-| top clock tree | as few buffers as the balance needs | 506 delay buffers, 6,238 hold buffers after the tree and 243 after global routing, 53 in the ECO round (top-route-10: 508, 6,357 and 353) | top-route-12, top-eco-7 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 1.33%, VSS 1.54% at the specification's feed points, on 307.1 mW of which 299.4 mW is the tiles' counted as macro power | sign-off ir |
-| SLVT share | at most 32% per level | tile 0.4%, top 0.6% (224 of 40,503 cells) | `make slvt-share-tile` on tile-eco-6, `make slvt-share-top` on top-eco-7 |
-| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW, 2.10 mW of it clock) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-eco-7 |
-| tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 |
-| top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,554.1 um2), every spare flop on a chain, farthest free spot 38.2 um from a spare gate (at most 40) | `make spare-check-top` on top-eco-7 |
-| scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-eco-7 |
-| four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, 8 of 8 points taken | `make reset-4state` |
-| utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core; outlines within 2% of their ratios; channels 3.7 and 4.1 um (at most 12) | `make floorplan-check` |
-| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +12.9 ps; fast func hold +5.6 ps (inside the tile); fast shift hold +10.8 ps; slow shift hold +34.4 ps. Across the tile boundary hold is +19.9 ps flat at FF and +13.8 ps for the top alone, so the views stay on the safe side; the top's own paths read +6.2 ps flat and +6.7 ps alone | `make flat-timing` on tile-eco-6 and top-eco-7 |
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, also with `--release`: 29 checks pass, in 65 minutes at -j 4 | tile `signoff run --release` on tile-eco-6 |
-| sign-off, top | SIGNOFF PASS | not signed off. The whole `signoff run --release` on top-eco-7 passes 29 checks, among them slack, electrical, clocks, ir, drc (0 violations), lvs, bench (16 of 16), coverage (100% of lines, 99.8% of branches), mutants (27 of 30 and 17 of 20), gatesim and rtl, in 91 minutes at -j 10; it fails only `record`, on one bench figure that runs/signoff.csv did not yet hold (recorded since by `--record --only bench`). A second release run, started once the figure was recorded, had not ended when this state landed. | top `signoff run --release` on top-eco-7 |
-| revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; **SIGNOFF PASS** at `vds_tile_a1`, also with `--release` (30 checks, frozen 7 of 7 against the A0 tile) | `make tile-a1 checks-a1`, A1 tile `signoff run --release` |
-| revision A1, top | XOR metal and via only | the A0 top of top-eco-7 with the A1 tile's GDS: XOR 11 layers differ, all metal or via. By parts: size, placement, structure, routing, slack, electrical, exceptions and constrained pass, and lock, design, grid, crossings, lvs, macros and equiv in a release run stopped before its end; frozen will not compare the unchanged database with itself (a `tool:` row, the XOR stands in). No whole run of the A1 top on top-eco-7 | `make top-a1 a1-xor-top`, A1 top `signoff run --only` |
-| CI | about 20 minutes | the landing's CI of the last round passed in 34.1 minutes (2,043 s) | `.ci/run` |
-| `make signoff` wall time | about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| input rate, points per cycle | at least 1.0 | 1.0000 (also 1.0000 with 4 contexts) | bench `workload` in top-release-3; runs/input_rate.rst | f6bb2b8 |
+| walk rate, cycles per record per tile | at most 8 | 7.90 to 7.98 (tiles 0 to 7) | probe build of bench `workload` (`make bench-probe`), commit 09ad3c3 | 09ad3c3 |
+| tile cells (without buffers and ties) | ceiling 52,000 (estimate about 26,000) | 36,109 at `CONTEXTS` 8, 34,329 at 4 | synthesis (specification, Size) | 95b45b1 |
+| top logic cells (without buffers and ties) | ceiling 30,000 (estimate about 15,000) | 27,343 | top-route-11 synthesis | 95b45b1 |
+| tile outline | at most 18,600 um2 | 18,395 um2 (114.7 x 160.4 um) | tile-route-5 | 95b45b1 |
+| top outline | at most 192,500 um2 | 190,339 um2 (534.1 x 356.4 um) | top-route-12 | 95b45b1 |
+| tile setup WNS, SS, extracted | 0 | +2.0 ps | tile-eco-6, sign-off slack (tile-release-1) | 68d8e68 |
+| tile hold WNS | 0 | +5.6 ps at FF | tile-eco-6, sign-off slack (tile-release-1) | 68d8e68 |
+| tile slew and capacitance | 0.32 ns at SS | none over | tile-eco-6, sign-off electrical (tile-release-1) | 68d8e68 |
+| tile clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 16.5 ps, clock slew 26.2 ps | tile-eco-6, sign-off clocks (tile-release-1) | 68d8e68 |
+| tile clock insertion, SS | as low as the tree allows | registers 365 to 489 ps, mean 390 ps; memories 372 to 423 ps | `make clock-tree-tile` on tile-eco-6 | 68d8e68 |
+| top setup WNS, SS, extracted | 0 | +21.5 ps (top-route-12: +13.7 ps) | top-eco-7, sign-off slack (top-release-3) | f6bb2b8 |
+| top hold WNS | 0 | +6.7 ps at FF, +12.4 ps at TT, +13.8 ps at SS (top-route-12: -12.2 ps at FF on 3 endpoints) | top-eco-7, sign-off slack (top-release-3) | f6bb2b8 |
+| top slew and capacitance | 0.32 ns | none over; worst 0.303 ns at SS (top-route-12: 40 pins over at SS) | top-eco-7, sign-off electrical (top-release-3) | f6bb2b8 |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 35.1 ps at SS, clock slew 44.5 ps | top-eco-7, sign-off clocks (top-release-3) | f6bb2b8 |
+| top detailed route | no violation | 0 after 7 passes of the ECO round's full route | top-eco-7 | 95b45b1 |
+| top clock tree | as few buffers as the balance needs | 506 delay buffers, 6,238 hold buffers after the tree and 243 after global routing, 53 in the ECO round (top-route-10: 508, 6,357 and 353) | top-route-12, top-eco-7 | 95b45b1 |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 1.33%, VSS 1.54% at the specification's feed points, on 307.1 mW of which 299.4 mW is the tiles' counted as macro power | sign-off ir (tile-release-2, top-release-3) | 68d8e68, f6bb2b8 |
+| SLVT share | at most 32% per level | tile 0.4%, top 0.6% (224 of 40,503 cells) | `make slvt-share-tile` on tile-eco-6, `make slvt-share-top` on top-eco-7 | 68d8e68, 887501e |
+| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW: 2.07 mW in trunk, delay and tree buffers that no clock gate stops, 0.68 mW in register clock pins) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-eco-7, `make idle-power-breakdown-top` (idle-power-breakdown-1) | 68d8e68, 887501e, 4c12d31 |
+| tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 | 68d8e68 |
+| top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,554.1 um2), every spare flop on a chain, farthest free spot 38.2 um from a spare gate (at most 40) | `make spare-check-top` on top-eco-7 | 887501e |
+| scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-eco-7 | 68d8e68, 887501e |
+| four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, 8 of 8 points taken | `make reset-4state` | 68d8e68 |
+| utilization and channels | tile at most 72%, top at most 60% | tile 57.7%, top 11.8% of the free core; outlines within 2% of their ratios; channels 3.7 and 4.1 um (at most 12) | `make floorplan-check` | 887501e |
+| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +12.9 ps; fast func hold +5.6 ps (inside the tile); fast shift hold +10.8 ps; slow shift hold +34.4 ps. Across the tile boundary hold is +19.9 ps flat at FF and +13.8 ps for the top alone, so the views stay on the safe side; the top's own paths read +6.2 ps flat and +6.7 ps alone | `make flat-timing` on tile-eco-6 and top-eco-7 | 887501e |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, also with `--release`: 29 checks pass, in 65 minutes at -j 4 | tile `signoff run --release` on tile-eco-6 (tile-release-1) | 68d8e68 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** with `--release`: 30 checks pass, among them slack, electrical, clocks, ir, drc (0 violations over 389 windows), lvs, bench (16 of 16), coverage (100% of lines, 99.8% of branches), mutants (27 of 30 and 17 of 20), gatesim, rtl and record (21 figures equal), in 75 minutes at -j 14 | top `signoff run --release` on top-eco-7 (top-release-3) | f6bb2b8 |
+| revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; **SIGNOFF PASS** at `vds_tile_a1`, also with `--release` (30 checks, frozen 7 of 7 against the A0 tile) | `make tile-a1 checks-a1`, A1 tile `signoff run --release` (tile-a1-release-1) | 68d8e68 |
+| revision A1, top | XOR metal and via only | the A0 top of top-eco-7 with the A1 tile's GDS: XOR 11 layers differ, all metal or via; frozen 8 of 8 against the A0 top's routed DEF; **SIGNOFF PASS** with `--release`, 31 checks (bench 16 of 16 with the A1 filter, mutants 26 of 30 and 17 of 20, IR drop 1.33% and 1.54% at the feed points, power 306.8 mW) | `make top-a1 a1-xor-top`, A1 top `signoff run --release` (top-a1-release-3) | e14410c |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME: passes in 66 minutes, with the function checks at -j 6 beside a release run; the landing CI of the last round passed in 34.3 minutes (2,058 s) | `.ci/run` (ci-clone-1) | 1a431f6 |
+| `make signoff` wall time | about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst, runs/closure_5.rst | not run |
 
-Closed in this round (runs/closure_4.rst):
+Closed for A0:
 
-- Top hold: -12.2 ps at FF on 3 endpoints (top-route-12) to +6.7 ps, by the
-  ECO round top-eco-7 (53 hold buffers).
-- Top slew: 40 pins over at SS to none (worst 0.303 ns). Nine drivers were
-  sized; the loads of four nets whose slew is the wire's (up to 94 loads)
-  were split into groups of at most 16 with a buffer each; 8 repeaters
-  mended the rest.
-- The ECO round's router stops (DRT-1231 on registers that no edit had
-  touched): the round now routes the whole top again on its global routes,
-  0 violations in 7 passes.
-- Flat timing across the hierarchy: 4 of 4 runs pass.
-- The top's whole release run: 29 checks pass, `record` open as above.
-- The idle-power check's failing-input tests, after its exit-status change:
-  6 of 6 hold.
+- Both levels signed off: SIGNOFF PASS with `--release` at `vds_tile` and
+  `vds_top`.
+- Top hold (+6.7 ps at FF) and slew (none over) by the ECO round top-eco-7;
+  flat timing across the hierarchy, 4 of 4 runs.
+- Own checks at both levels: scan shift, four-state reset, SLVT share,
+  spares, clock tree, utilization and channels, feed points, flat timing;
+  idle power of the tile and of the whole block.
+- `.ci/run` from a fresh clone with an empty HOME: passes (66 minutes).
 
-Open, each in `signoff/pending` where a check judges it:
+Closed for A1:
 
-- The top's verdict: the release run again, now that the record holds the
-  bench figure.
-- Revision A1 top: the `[frozen]` check will not compare the A1 top's
-  database with itself (a `tool:` row, run again this round on top-eco-7
-  with the same message); the XOR stands in. No whole run of the A1 top on
-  top-eco-7; its bench and power figures are recorded for the next one.
-- Top idle power of the top's own cells: 32.51% of their full load, most
-  of it the ungated clock trunk and its delay buffers (the block as a
-  whole: 5.86%).
-- The `make signoff` wall time from an empty `build/` is not measured; the
-  estimate from the pieces is over the aim of about six hours.
-- `.ci/run` from a fresh clone with an empty HOME was not run this round.
-- Release 1.0 is not cut.
+- Insertion gating (0 spare gates, one pin moved) and the singleton filter
+  (8 spare gates); XOR metal and via only at both levels.
+- SIGNOFF PASS with `--release` at `vds_tile_a1` and `vds_top_a1`. The A1
+  top's `frozen` check compares its database with the A0 top's routed DEF,
+  since the check refuses the byte-identical database as its own start.
+
+Open (in `signoff/pending` where a check judges it):
+
+- Top idle power of the top's own cells, A0 and A1 alike: 32.51% (2.80 of
+  8.62 mW). The trunk, delay and tree buffers that no clock gate stops burn
+  2.07 mW of it, and 1,154 top registers have no clock gate
+  (runs/closure_5.rst). It needs a gate on the top's own trunk, a change to
+  the frozen top RTL; not attempted.
+- `make signoff` wall time from an empty `build/`: not measured; about 7.5
+  to 8 hours from the pieces, over the aim of about six.
+- CI takes 34 to 66 minutes against the aim of about 20.
+- The A1 bench lets one quantizer mutant through that the A0 bench catches
+  (number 7, `vds_quant.v:227`; runs/closure_5.rst). The mutant check of the
+  A1 top still passes (26 of 30, bar 85%). The A1 bench needs a
+  configuration case whose voxels hold two points or more.
 
 ## Using it
 
@@ -135,6 +152,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
 | `make flat-timing` | flat timing of both routed levels in OpenSTA at each corner and mode, beside each level timed alone |
 | `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT; `VDS_POWER_DESIGN` and `VDS_POWER_TILE_DESIGN` name the design lists of a revision (`design_a1.json` and `designs/vds_tile_a1.json` for A1) |
+| `make idle-power-breakdown-top` | the top's standard-cell power by kind of cell on the two runs that `make idle-power-top` leaves, a diagnosis with no pass bar |
 | `make rtl-freeze` | the RTL of both levels against the manifest written at freeze |
 | `make bench-probe` | every testbench run with probes in the tiles: the root gate's wake after each beat and the load of each node bank |
 | `make checks-test` | the failing-input tests of these checks |
