@@ -195,7 +195,7 @@ most of it (runs/closure_4.rst).
 
 Still not measured from an empty ``build/``: the estimate of
 runs/closure_4.rst stands, about 7.5 to 8 hours on its longest path, over
-the aim of about six hours, because one session cannot hold it with its other
-work. This round's release run of the top took 75 minutes at -j 14 against
+the aim of about six hours. The run was not started, since it would not end
+inside the machine time of this round. This round's release run of the top took 75 minutes at -j 14 against
 91 at -j 10; its last checks, mutants and drc, ended 75 and 72 minutes
 after its start.
