@@ -123,10 +123,11 @@ runs/closure_3.rst (tile-release-1 and tile-a1-release-1, SIGNOFF PASS with
 29 and 30 checks): the RTL, the bench, the configurations, the limits, the
 tile rows of the record and the databases are the same. Both were started
 again at commit 4c12d31, at -j 4 each, beside the A1 top's run, so that all
-four verdicts would come from this round. Four bench builds of about 20
-minutes each (one compiler process each) held them up, and when the round
-ended the A0 run had passed 13 checks and the A1 run 22, none failed, with
-no verdict. The tile's verdicts in the README are those of tile-release-1
+four verdicts would come from this round. Bench builds of 20 to 25
+minutes each (one compiler process each, several side by side) held them
+up: after 2 hours 40 minutes the A0 run had passed 13 checks and the A1 run
+22, none had failed, and both were stopped without a verdict so that the
+round could end. The tile's verdicts in the README are those of tile-release-1
 and tile-a1-release-1.
 
 What burns the top's idle power

@@ -562,7 +562,7 @@ slack here is an estimate. Overflow is the global router's final figure.
      - :doc:`closure_5`
    * - tile-release-2
      - vds_tile
-     - ``signoff run --release`` on tile-eco-6 at commit 4c12d31, at -j 4 beside the A1 top's run: 13 checks had passed after 2 hours 50 minutes, behind four bench builds of 20 minutes each; no verdict when the round ended
+     - ``signoff run --release`` on tile-eco-6 at commit 4c12d31, at -j 4 beside the A1 top's run: 13 checks had passed after 2 hours 40 minutes, behind bench builds of 20 to 25 minutes each; stopped without a verdict before the round's end
      - 
      - 
      - 
@@ -572,7 +572,7 @@ slack here is an estimate. Overflow is the global router's final figure.
      - :doc:`closure_5`
    * - tile-a1-release-2
      - vds_tile_a1
-     - ``signoff run --release`` on the A1 tile at commit 4c12d31, at -j 4 beside the A1 top's run: 22 checks had passed after 2 hours 50 minutes; no verdict when the round ended
+     - ``signoff run --release`` on the A1 tile at commit 4c12d31, at -j 4 beside the A1 top's run: 22 checks had passed after 2 hours 40 minutes; stopped without a verdict before the round's end
      - 
      - 
      - 

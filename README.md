@@ -31,8 +31,8 @@ run --release`, the sign-off command of this project:
 
 The tile's verdicts come from the last round's release runs: no input of
 the tile's sign-off (RTL, bench, configurations, limits, record, databases)
-has changed since. Their runs at this round's commit were still going when
-this state landed (runs/closure_5.rst).
+has changed since. Their runs at this round's commit were stopped without a
+verdict after 2 hours 40 minutes, with no check failed (runs/closure_5.rst).
 
 The layer XOR of A1 against A0 differs only on metal and via layers at both
 levels (11 layers each). One own check fails and stays open: the top's own
