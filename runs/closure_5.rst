@@ -141,18 +141,18 @@ power of each standard cell by kind. It fails when it cannot read an input
 x``) or when its kinds do not add up to the power report's standard-cell
 total; it has no pass bar. Run idle-power-breakdown-1, on top-eco-7:
 
-==============================  ======  ===========  =============
-kind                            cells   idle (mW)    full load (mW)
-==============================  ======  ===========  =============
-tree buffers (``clkbuf_*``)      1,403  0.9589       2.1172
-registers                        5,716  0.6848       2.3957
-delay buffers (``clock_pad_*``)    506  0.6289       0.6289
-trunk buffers (``clock_trunk_*``)   34  0.4498       0.4498
-split buffers (``clock_split_*``)   20  0.0330       0.0686
-clock gates                         61  0.0167       0.0281
-other cells                    166,607  0.0314       2.9362
-sum (equals the report)                 2.8034       8.6243
-==============================  ======  ===========  =============
+====================================  ========  ==========  ===============
+kind                                  cells     idle (mW)   full load (mW)
+====================================  ========  ==========  ===============
+tree buffers (``clkbuf_*``)           1,403     0.9589      2.1172
+registers                             5,716     0.6848      2.3957
+delay buffers (``clock_pad_*``)       506       0.6289      0.6289
+trunk buffers (``clock_trunk_*``)     34        0.4498      0.4498
+split buffers (``clock_split_*``)     20        0.0330      0.0686
+clock gates                           61        0.0167      0.0281
+other cells (logic, fill, taps)       166,607   0.0314      2.9362
+sum (equals the report)                         2.8034      8.6243
+====================================  ========  ==========  ===============
 
 The delay buffers and the trunk burn the same power in both runs: they stand
 ahead of every clock gate. Of the 5,716 top registers, 1,154 have no clock
