@@ -73,7 +73,8 @@
       "+test=batches +seed=9",
       "+test=review +seed=10",
       "+test=tree_model +seed=11",
-      "+test=surface +seed=12"
+      "+test=surface +seed=12",
+      "+test=sleep +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

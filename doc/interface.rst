@@ -43,6 +43,11 @@ transfers. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core
 reset is asserted, and ``s_axis_tready`` stays low after it until every tile
 has built its free lists (about 260 cycles).
 
+While the block is idle the core clock stops and ``s_axis_tready`` is low
+(see the specification, section Clocks and test). A beat offered then is
+taken on the fourth rising edge of ``clk`` after ``s_axis_tvalid`` rises,
+three edges later than on a running core.
+
 Point beat
 ~~~~~~~~~~
 

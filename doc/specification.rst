@@ -484,8 +484,9 @@ Clocks and test
 ---------------
 
 ``core_clk`` enters at ``clk`` on the west end of the spine. A buffer at the
-port starts a trunk that runs along the spine's centre line to a root at the
-middle of the tile rows. From the root a driver in each half of the spine
+port drives the core gate beside it and one leaf root each for the registers
+and the gates that stay on the free clock. From the core gate a trunk runs
+along the spine's centre line to a root at the middle of the tile rows. From the root a driver in each half of the spine
 feeds three taps: the west end, columns 0 and 1 in the west half, columns 2
 and 3 and the east end in the east half. Trunk wires are at most 135 um
 between buffers. At each column tap a tile buffer drives the two tile clock
@@ -503,6 +504,28 @@ that arrival less the tile's insertion delay, so that the tile's registers
 and the top's see the same edge. The placed tile's views time its registers
 on an ideal clock, so its insertion delay is 0 for now. A routed tile's
 views give it in their clock-tree paths.
+
+The core gate at the port stops ``core_clk`` for the whole core, the tiles
+included, while the block is idle. Its enable register and a quiet counter run
+on the free clock beside it, as do the core reset synchronizer and the
+crossing's synchronizers, so that a request from the APB side wakes the core.
+The core is busy while a configuration request or a snapshot handshake is in
+flight, while the set requested after a core reset has not arrived, while any
+spine or tile reset is
+asserted, while any tile holds ``st_ready`` low, while the quantizer holds fewer
+than its four batch credits (a batch is open or its trailer has not left),
+while a point, a count or a credit is in the quantizer or on the spine, while
+a tile or a voxel stage offers a record or the merge returns a slot, while
+``m_axis_tvalid`` is high and in the cycle of a trailer. After eight cycles in
+which the core is not busy and ``s_axis_tvalid`` is low, the gate requests
+sleep. ``s_axis_tready`` falls on the next edge, and the gate closes only
+after ``s_axis_tready`` has been seen low, so no beat is taken on an edge that
+the gate holds back. The gate sees the clock a trunk ahead of the registers,
+so its enable is retimed by a register on the port buffer's clock beside it,
+which adds one edge both ways. ``s_axis_tvalid`` wakes the core, and the beat
+is taken on the fourth edge after ``s_axis_tvalid`` rises. The gate opens on
+the second edge of a core reset and stays open while it is asserted, and it
+is open through its test enable.
 
 In a tile the clock pin feeds the root gate, which stands beside the pin, and
 the input queue and the output queue each have a gate of their own on the

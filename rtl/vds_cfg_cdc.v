@@ -15,6 +15,7 @@ module vds_cfg_cdc (
   output wire [31:0]  snap_emitted,
   output wire [2:0]   snap_flags,
   input  wire         clk,
+  input  wire         gclk,
   input  wire         core_rst_n,
   input  wire         test_mode,
   input  wire         tiles_ready,
@@ -25,7 +26,8 @@ module vds_cfg_cdc (
   input  wire [31:0]  batch_grid,
   input  wire [18:0]  batch_pool,
   input  wire [18:0]  batch_sat,
-  input  wire [31:0]  batch_emitted
+  input  wire [31:0]  batch_emitted,
+  output wire         busy
 );
 
   localparam [119:0] CFG_DEFAULT = {24'h01_0000, 96'd0};
@@ -147,7 +149,7 @@ module vds_cfg_cdc (
   wire arrived_clk;
 
   vds_clock_gate u_arrived_gate (
-    .clk         (clk),
+    .clk         (gclk),
     .enable      (cfg_take | !core_rst_n),
     .test_enable (test_mode),
     .gclk        (arrived_clk)
@@ -160,7 +162,7 @@ module vds_cfg_cdc (
       cfg_arrived <= cfg_held;
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk) begin
     if (!core_rst_n) begin
       cfg_ack <= 1'b0;
       reload_req <= 1'b0;
@@ -185,7 +187,7 @@ module vds_cfg_cdc (
   wire staged_clk;
 
   vds_clock_gate u_staged_gate (
-    .clk         (clk),
+    .clk         (gclk),
     .enable      (batch_done | !core_rst_n),
     .test_enable (test_mode),
     .gclk        (staged_clk)
@@ -196,12 +198,21 @@ module vds_cfg_cdc (
   end
 
   // the held word has no reset and keeps its value through the core reset
-  always @(posedge clk) begin
+  wire held_clk;
+
+  vds_clock_gate u_held_gate (
+    .clk         (gclk),
+    .enable      (snap_start | !core_rst_n),
+    .test_enable (test_mode),
+    .gclk        (held_clk)
+  );
+
+  always @(posedge held_clk) begin
     if (snap_start & core_rst_n)
       snap_held <= {flags_staged, snap_staged};
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk) begin
     if (!core_rst_n) begin
       flags_staged <= 3'd0;
       snap_pending <= 1'b0;
@@ -225,9 +236,13 @@ module vds_cfg_cdc (
   end
 
   // status
-  always @(posedge clk) begin
+  always @(posedge gclk) begin
     core_reset_flag <= !core_rst_n;
     core_ready_flag <= core_rst_n & tiles_ready;
   end
+
+  // The synchronizers run on the free clock, and a request that they pass or
+  // a handshake in flight keeps the core awake.
+  assign busy = (cfg_req_sync ^ cfg_ack) | reload_req | !reload_done | snap_pending | snap_req | snap_ack_sync;
 
 endmodule

@@ -11,6 +11,8 @@ module vds_quant #(
   input  wire         tiles_ready,
   input  wire [119:0] cfg_arrived,
   input  wire         batch_credit,
+  input  wire         sleep,
+  output wire         idle,
   output reg          head_valid,
   output reg          head_last,
   output reg          head_keep,
@@ -106,7 +108,7 @@ module vds_quant #(
       product_valid <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      input_ready <= tiles_ready & !spare_next & !(first_next & credits_empty);
+      input_ready <= tiles_ready & !spare_next & !(first_next & credits_empty) & !sleep;
       spare_valid <= spare_next;
       if (point_move)
         point_valid <= spare_valid | accept;
@@ -290,6 +292,8 @@ module vds_quant #(
   end
 
   // batch start, one queue entry toward the merge per batch
+  assign idle = batch_first & (batch_credits == BATCHES[CREDIT_BITS-1:0]) & !spare_valid & !point_valid &
+                !offset_valid & !product_valid & !head_valid & !count_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

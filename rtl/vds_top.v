@@ -63,6 +63,11 @@ module vds_top (
   wire [2:0]   head_tile;
   wire [52:0]  head_data;
   wire         head_take;
+  wire         core_clk;
+  wire         core_busy;
+  wire         quant_idle;
+  wire         crossing_busy;
+  wire [7:0]   voxel_busy;
 
   // eastward spine, position k feeds column k
   wire [4:0]   spine_rst_n;
@@ -111,6 +116,56 @@ module vds_top (
     .rst_n_out (apb_rst_n)
   );
 
+  // core clock root gate
+  // The reset synchronizer and the crossing's synchronizers stay on the free
+  // clock, so that a request from the apb side wakes the core.
+  localparam [3:0] QUIET_CYCLES = 4'd8;
+
+  reg  [3:0] quiet_count;
+  reg        core_sleep;
+  reg        core_enable;
+  reg        core_gate_open;
+
+  assign core_busy = !(&spine_rst_n) | !tiles_ready | !quant_idle | (|point_valid) | (|count_valid) |
+                     (|credit_west) | (|pt_ready_west[31:0]) | (|voxel_busy) | (|merge_vx_ready) | m_axis_tvalid |
+                     batch_done | crossing_busy;
+
+  wire core_active = core_busy | s_axis_tvalid;
+  wire core_settled = quiet_count == QUIET_CYCLES;
+
+  // the core stops only after s_axis_tready has fallen, so that no beat is
+  // taken on an edge that the gate holds back
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      quiet_count <= 4'd0;
+      core_sleep <= 1'b0;
+      core_enable <= 1'b1;
+    end else begin
+      if (core_active)
+        quiet_count <= 4'd0;
+      else if (!core_settled)
+        quiet_count <= quiet_count + 4'd1;
+      core_sleep <= !core_active & core_settled;
+      core_enable <= core_active | s_axis_tready | !core_sleep;
+    end
+  end
+
+  // The gate sees the clock a whole trunk ahead of the registers. Its enable
+  // is retimed by a register at the port, so that the enable path is short and
+  // the registers' own paths keep the full period. The register has no reset
+  // of its own, since the reset tree reaches it late as well. It opens the
+  // gate on the second edge of a core reset through the enable's reset.
+  always @(posedge clk) begin
+    core_gate_open <= core_enable;
+  end
+
+  vds_clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_gate_open),
+    .test_enable (test_mode),
+    .gclk        (core_clk)
+  );
+
   // registers and crossings
   vds_apb_regs u_regs (
     .pclk          (pclk),
@@ -156,6 +211,7 @@ module vds_top (
     .snap_emitted   (snap_emitted),
     .snap_flags     (snap_flags),
     .clk            (clk),
+    .gclk           (core_clk),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
     .tiles_ready    (tiles_ready),
@@ -166,14 +222,15 @@ module vds_top (
     .batch_grid     (batch_grid),
     .batch_pool     (batch_pool),
     .batch_sat      (batch_sat),
-    .batch_emitted  (batch_emitted)
+    .batch_emitted  (batch_emitted),
+    .busy           (crossing_busy)
   );
 
   // point path
   vds_quant #(
     .BATCHES (BATCHES)
   ) u_quant (
-    .clk           (clk),
+    .clk           (core_clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata[103:0]),
@@ -183,6 +240,8 @@ module vds_top (
     .tiles_ready   (tiles_ready),
     .cfg_arrived   (cfg_arrived),
     .batch_credit  (credit_west[0]),
+    .sleep         (core_sleep),
+    .idle          (quant_idle),
     .head_valid    (head_valid),
     .head_last     (head_last),
     .head_keep     (head_keep),
@@ -194,7 +253,7 @@ module vds_top (
   );
 
   vds_steer u_steer (
-    .clk           (clk),
+    .clk           (core_clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .head_valid    (head_valid),
@@ -224,7 +283,7 @@ module vds_top (
       vds_spine_point #(
         .COLUMN (column)
       ) u_spine_point (
-        .clk             (clk),
+        .clk             (core_clk),
         .test_mode       (test_mode),
         .rst_n_in        (spine_rst_n[column]),
         .rst_n_out       (spine_rst_n[column+1]),
@@ -279,7 +338,7 @@ module vds_top (
 
       for (stage = 0; stage < STAGES; stage = stage + 1) begin : gen_stage
         vds_spine_voxel u_spine_voxel (
-          .clk          (clk),
+          .clk          (core_clk),
           .test_mode    (test_mode),
           .rst_n        (spine_rst_n[COLUMN+stage+1]),
           .vx_valid_in  (chain_valid[stage]),
@@ -293,6 +352,7 @@ module vds_top (
         );
       end
 
+      assign voxel_busy[tile] = |chain_valid;
       assign merge_vx_valid[tile] = chain_valid[STAGES];
       assign merge_vx_last[tile] = chain_last[STAGES];
       assign merge_vx_data[tile*61 +: 61] = chain_data[STAGES*61 +: 61];
@@ -305,7 +365,7 @@ module vds_top (
     .DEPTH   (MERGE_DEPTH),
     .BATCHES (BATCHES)
   ) u_merge (
-    .clk           (clk),
+    .clk           (core_clk),
     .rst_n         (spine_rst_n[4]),
     .test_mode     (test_mode),
     .vx_valid      (merge_vx_valid),
@@ -332,7 +392,7 @@ module vds_top (
   // the drop pulses are left open because the walk-end beat carries the drop counts
   /* verilator lint_off PINCONNECTEMPTY */
   vds_tile u_tile0 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[0]),
     .pt_valid  (tile_pt_valid[0]),
     .pt_last   (tile_pt_last[0]),
@@ -352,7 +412,7 @@ module vds_top (
   );
 
   vds_tile u_tile1 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[1]),
     .pt_valid  (tile_pt_valid[1]),
     .pt_last   (tile_pt_last[1]),
@@ -372,7 +432,7 @@ module vds_top (
   );
 
   vds_tile u_tile2 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[2]),
     .pt_valid  (tile_pt_valid[2]),
     .pt_last   (tile_pt_last[2]),
@@ -392,7 +452,7 @@ module vds_top (
   );
 
   vds_tile u_tile3 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[3]),
     .pt_valid  (tile_pt_valid[3]),
     .pt_last   (tile_pt_last[3]),
@@ -412,7 +472,7 @@ module vds_top (
   );
 
   vds_tile u_tile4 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[4]),
     .pt_valid  (tile_pt_valid[4]),
     .pt_last   (tile_pt_last[4]),
@@ -432,7 +492,7 @@ module vds_top (
   );
 
   vds_tile u_tile5 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[5]),
     .pt_valid  (tile_pt_valid[5]),
     .pt_last   (tile_pt_last[5]),
@@ -452,7 +512,7 @@ module vds_top (
   );
 
   vds_tile u_tile6 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[6]),
     .pt_valid  (tile_pt_valid[6]),
     .pt_last   (tile_pt_last[6]),
@@ -472,7 +532,7 @@ module vds_top (
   );
 
   vds_tile u_tile7 (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (tile_rst_n[7]),
     .pt_valid  (tile_pt_valid[7]),
     .pt_last   (tile_pt_last[7]),

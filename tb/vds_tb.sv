@@ -434,6 +434,31 @@ module vds_tb;
     unknown_flags |= snapshot.unknown_flags;
   endfunction
 
+  // core clock
+
+  longint core_edges = 0;
+  longint core_edge_cycle = -1;
+  bit watch_gate = 1'b0;
+  longint points_before = 0;
+  bit record_before = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    core_edges++;
+    core_edge_cycle = cycle;
+  end
+
+  // Sampled on the falling edge, so core_edge_cycle tells whether the core saw the rising edge just past. A
+  // record offered into that edge kept the core busy, so the gate must have let the edge through.
+  always @(negedge clk) begin
+    if (watch_gate && rst_n && core_edge_cycle != cycle) begin
+      if (points_taken != points_before) fail("a beat was taken on an edge that the core gate held back");
+      if (record_before)
+        fail($sformatf("the core gate held back an edge with m_axis_tvalid high: %s", show_record(m_axis_tdata)));
+    end
+    points_before = points_taken;
+    record_before = m_axis_tvalid;
+  end
+
   // APB master, two-cycle accesses
 
   always @(negedge pclk)
@@ -1766,6 +1791,179 @@ module vds_tb;
     check_snapshot(1'b1);
   endtask
 
+  // core gate
+
+  localparam int SLEEP_LIMIT = 96;
+  localparam int QUEUE_CREDITS = 16;
+  localparam int SLEEP_STRETCH = 500;
+  localparam int WAKE_EDGES = 4;
+  localparam int HOLD_CYCLES = 300;
+
+  // s_axis_tready low at most limit cycles after the given one, then no core clock edge for a stretch
+  task automatic expect_sleep(input longint since, input int limit, input int stretch, input string what);
+    longint fell;
+    longint edges;
+    while (s_axis_tready) begin
+      if (cycle - since >= limit)
+        fail($sformatf("s_axis_tready still high %0d cycles %s", cycle - since, what));
+      @(negedge clk);
+    end
+    fell = cycle;
+
+    // the edge on which s_axis_tready is seen low and the enable's retiming edge still clock the core
+    repeat (2) @(negedge clk);
+    edges = core_edges;
+    wait_cycles(stretch);
+    if (core_edges != edges)
+      fail($sformatf("%0d core clock edges in %0d cycles of sleep %s", core_edges - edges, stretch, what));
+    if (s_axis_tready) fail($sformatf("s_axis_tready rose in sleep %s", what));
+    if (fell > since)
+      $display("sleep %s: s_axis_tready fell %0d cycles on, the last core clock edge %0d cycles after that", what,
+               fell - since, core_edge_cycle - fell);
+    else
+      $display("sleep %s: asleep already, the last core clock edge %0d cycles before", what, since - core_edge_cycle);
+  endtask
+
+  function automatic int expected_records(vds_setting_t setting, vds_point_t points[$]);
+    vds_batch_model model = new(setting, revision_a1);
+    foreach (points[index]) model.add(points[index]);
+    model.finish();
+    return model.emitted();
+  endfunction
+
+  // Offers a batch and counts the edges from the rise of s_axis_tvalid to the one that takes the first beat.
+  // Four if the gate was shut on the edge before the rise, and never more.
+  task automatic offer_batch(input vds_point_t points[$], output int edges, output bit shut);
+    longint rise;
+    queue_batch(points, 0);
+    wait (s_axis_tvalid);
+    rise = cycle;
+    shut = core_edge_cycle != rise && rst_n;
+    wait_quiet();
+    edges = int'(done_batches[$].first_cycle - rise);
+    if (edges > WAKE_EDGES || (shut && edges != WAKE_EDGES))
+      fail($sformatf("first beat taken on edge %0d after s_axis_tvalid rose, with the core gate %s", edges,
+                     shut ? "shut" : "open"));
+  endtask
+
+  // m_axis_tready low from the edge after the given number of records of the oldest batch have come
+  task automatic hold_after(input int records);
+    ready_mode = READY_ON;
+    forever begin
+      // Decide a quarter cycle after the edge: the sink has then counted that edge's record and has not yet set
+      // m_axis_tready for the next one.
+      @(posedge clk);
+      #(core_period / 4.0);
+      if (out_records.size() >= records) break;
+    end
+    ready_mode = READY_OFF;
+  endtask
+
+  task automatic test_sleep();
+    vds_setting_t moved = centred(24'h0A8000, 40960, -24576, 16384);
+    vds_point_t points[$];
+    longint edges;
+    longint offset;
+    longint since;
+    int wake;
+    bit shut;
+    int shut_offers = 0;
+    int open_offers = 0;
+    cycle_limit = 80000;
+    start_up(WORK_SETTING);
+    watch_gate = 1'b1;
+
+    // asleep after a batch, woken by the next
+    queue_scene(WORK_SETTING, 300);
+    wait_quiet();
+    expect_sleep(last_trailer_cycle, SLEEP_LIMIT, SLEEP_STRETCH, "after a trailer");
+    scene(WORK_SETTING, 200, 1, points);
+    offer_batch(points, wake, shut);
+    if (!shut) fail("the core gate opened before the beat was offered");
+    $display("sleep: a beat offered to the sleeping core was taken on edge %0d after s_axis_tvalid rose", wake);
+
+    // the next batch at each offset from the trailer, across the sleep request and the closing of the gate
+    for (int gap = 0; gap <= 72; gap += 2) begin
+      points.delete();
+      scene(WORK_SETTING, 24, 1, points);
+      since = last_trailer_cycle;
+      wait_until(since + gap);
+      offset = cycle - since;
+      offer_batch(points, wake, shut);
+      if (shut) shut_offers++;
+      else open_offers++;
+      $display("sleep: first beat %0d cycles after a trailer, gate %s, taken on edge %0d", offset,
+               shut ? "shut" : "open", wake);
+    end
+    if (shut_offers == 0 || open_offers == 0)
+      fail($sformatf("the offsets met the gate shut %0d times and open %0d times", shut_offers, open_offers));
+    check_snapshot(1'b1);
+
+    // m_axis_tready held low at the last record, at the trailer, and at the trailer of a batch without records
+    for (int trial = 0; trial < 3; trial++) begin
+      int records;
+      points.delete();
+      if (trial < 2) begin
+        for (int tile = 0; tile < TILES; tile++) repeated_points(tile, 4, points);
+        shuffle(points);
+      end else begin
+        for (int index = 0; index < 6; index++)
+          points.push_back(voxel_point(WORK_SETTING, 100 + index, -2, 900, 0, 0, 0, 7));
+      end
+      records = expected_records(WORK_SETTING, points);
+      if ((records > 0) != (trial < 2)) fail($sformatf("the held batch of trial %0d has %0d records", trial, records));
+      queue_batch(points, 0);
+      hold_after(trial == 0 ? records - 1 : records);
+      wait_cycles(HOLD_CYCLES);
+      if (!m_axis_tvalid || m_axis_tdata[127:124] != (trial == 0 ? 4'h1 : 4'h2) ||
+          out_records.size() != (trial == 0 ? records - 1 : records))
+        fail($sformatf("the %s was not waiting at the end of the hold (m_axis_tvalid %0d, %0d of %0d records came)",
+                       trial == 0 ? "last record" : "trailer", m_axis_tvalid, out_records.size(), records));
+      ready_mode = READY_ON;
+      wait_quiet();
+      if (done_batches[$].emitted != records)
+        fail($sformatf("the held batch gave %0d records, expected %0d", done_batches[$].emitted, records));
+      expect_sleep(last_trailer_cycle, SLEEP_LIMIT, 100, "after a held trailer");
+    end
+
+    // a commit, STATUS and the snapshot read while the core sleeps, then a batch on the new set
+    edges = core_edges;
+    commit(moved, 1'b1);
+    expect_register(REG_STATUS, STATUS_READY, "STATUS while the core sleeps");
+    check_snapshot(1'b1);
+    $display("sleep: %0d core clock edges during the commit and the reads", core_edges - edges);
+    points.delete();
+    scene(moved, 200, 1, points);
+    offer_batch(points, wake, shut);
+    if (done_batches[$].setting != moved) fail("the batch after a commit in sleep did not use the new set");
+    check_snapshot(1'b1);
+
+    // core reset in sleep
+    expect_sleep(cycle, SLEEP_LIMIT, 100, "after the reads");
+    edges = core_edges;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    if (core_edges - edges < CORE_RESET_CYCLES / 2)
+      fail($sformatf("%0d core clock edges in a core reset of %0d cycles", core_edges - edges, CORE_RESET_CYCLES));
+    since = cycle;
+    while (!s_axis_tready) begin
+      if (cycle - since > 2 * INIT_CYCLES) fail("s_axis_tready did not rise after a core reset in sleep");
+      @(negedge clk);
+    end
+    $display("sleep: s_axis_tready rose %0d cycles after a core reset in sleep", cycle - since);
+
+    // the tiles return their queue credits over the spine once they are ready, and the core is busy meanwhile
+    expect_sleep(cycle, SLEEP_LIMIT + 2 * QUEUE_CREDITS, SLEEP_STRETCH, "after the core reset");
+    wait_ready();
+    wait_until(default_until + 1);
+    points.delete();
+    scene(moved, 200, 1, points);
+    offer_batch(points, wake, shut);
+    if (!shut) fail("the core gate opened before the beat after the core reset was offered");
+    if (done_batches[$].candidates.size() != 1 || done_batches[$].setting != moved)
+      fail("the batch after a core reset in sleep did not use the committed set alone");
+    check_snapshot(1'b1);
+  endtask
+
   // resets
 
   function automatic vds_setting_t variant(int number);
@@ -2170,6 +2368,7 @@ module vds_tb;
         "surface": test_surface();
         "singletons": test_singletons();
         "wake": test_wake();
+        "sleep": test_sleep();
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
       wait_quiet();

@@ -44,8 +44,29 @@ if {[llength $column_xs] != 4} { utl::error FLW 951 "tile clock pins stand in [l
 set tap_xs [list [expr {([$core xMin] + $west_end) / 2}] {*}$column_xs [expr {($east_end + [$core xMax]) / 2}]]
 set tap_names {west column0 column1 column2 column3 east}
 
+# The core gate stops the whole core. Its output net takes the trunk, and the
+# few registers and gates that stay on the free clock get leaf roots of their
+# own at the port, ahead of the gate.
+set core_gate [$block findInst $::env(VDS_CORE_GATE)]
+if {$core_gate eq "NULL"} { utl::error FLW 955 "no core gate $::env(VDS_CORE_GATE)" }
+set gate_master [$db findMaster $::env(VDS_CORE_GATE_CELL)]
+if {$gate_master eq "NULL"} { utl::error FLW 956 "no cell $::env(VDS_CORE_GATE_CELL) for the core gate" }
+$core_gate swapMaster $gate_master
+set free_net [[$block findBTerm clk] getNet]
+if {[[$core_gate findITerm CLK] getNet] ne $free_net} { utl::error FLW 957 "clk does not reach the core gate" }
+
+set free_sinks {}
+foreach iterm [$free_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $core_gate} continue
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![regexp {^(DFF|SDF|ICG)} $master]} {
+    utl::error FLW 958 "clk reaches [[$iterm getInst] getName] ($master) ahead of the core gate"
+  }
+  lappend free_sinks $iterm
+}
+
 # core_clk sinks before the tree: registers, clock gates and tile pins
-set clock_net [[$block findBTerm clk] getNet]
+set clock_net [[$core_gate findITerm GCLK] getNet]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -67,7 +88,7 @@ foreach iterm [$clock_net getITerms] {
 # registers, which stands in a row, and the legalization after the trunk
 # places it beside.
 set ::vds_gates_moved 0
-foreach sink $sinks {
+foreach sink [concat $sinks $free_sinks] {
   set inst [$sink getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
@@ -134,6 +155,7 @@ set stream_out [registers_of [concat \
 set branch_of {}
 foreach {branch names} [list stream_in $stream_in stream_out $stream_out] {
   foreach name $names {
+    if {[[[$block findInst $name] findITerm CLK] getNet] eq $free_net} continue
     set sink [clock_sink [$block findInst $name] $clock_net]
     if {$sink eq ""} { utl::error FLW 953 "$name is a $branch register off the core_clk tree" }
     dict set branch_of $sink $branch
@@ -183,14 +205,81 @@ proc trunk_segment {name from_x to_x input} {
 }
 set ::spine_middle $spine_middle
 
-# The feed starts with a buffer at the clk port and runs to the root at the
-# middle of the tile rows.
+# The feed starts with a buffer at the clk port. It drives the core gate and
+# the free leaf roots, and the trunk runs from the gate to the root at the
+# middle of the tile rows. Driven by the port alone, the gate saw the clock
+# at 276 ps and took 170 ps of its own.
 foreach sink $sinks { $sink disconnect }
 foreach pin $tile_pins { $pin disconnect }
 set port_x [$core xMin]
-set port [trunk_buffer port $port_x $spine_middle $clock_net]
+set gate_clock [$core_gate findITerm CLK]
+$gate_clock disconnect
+set port [trunk_buffer port $port_x $spine_middle $free_net]
+$gate_clock connect $port
+$core_gate setLocation $port_x $spine_middle
+$core_gate setPlacementStatus PLACED
 set root_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
-set root [trunk_segment root $port_x $root_x $port]
+set root [trunk_segment root $port_x $root_x $clock_net]
+
+# The gate sees the clock a trunk earlier than the registers do, so its
+# enable register and the single-fanout logic between them stand beside it.
+set enable_cells {}
+set frontier [list [[$core_gate findITerm ENA] getNet]]
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[lsearch -exact $enable_cells $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      if {[regexp {^core_gate_open} [$inst getName]]} { lappend enable_cells $inst }
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} continue
+    lappend enable_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+    }
+  }
+  set frontier $next
+}
+set open_register [lsearch -inline -regexp [lmap inst $enable_cells { $inst getName }] {^core_gate_open}]
+if {$open_register eq ""} { utl::error FLW 959 "no enable register found ahead of the core gate" }
+
+# The register that it retimes has only the period less the trunk's delay to
+# reach it, so it and the cells between them join the group.
+set frontier [list [[[$block findInst $open_register] findITerm D] getNet]]
+for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      if {[regexp {^core_enable} [$inst getName]]} { lappend enable_cells $inst }
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} continue
+    lappend enable_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+    }
+  }
+  set frontier $next
+}
+foreach inst $enable_cells {
+  $inst setLocation $port_x $spine_middle
+  $inst setPlacementStatus PLACED
+}
+
+# The enable register takes the clock from the port buffer, ahead of every
+# balanced branch, and no delay buffer goes in front of it.
+set open_clock [[$block findInst $open_register] findITerm CLK]
+$open_clock disconnect
+$open_clock connect $port
+utl::report "core gate: [llength $enable_cells] enable cells beside it"
 
 # Each half of the spine has a driver at the middle of its three taps.
 set halves {}
@@ -229,6 +318,27 @@ dict for {sink branch} $branch_of {
   }
   $sink connect [dict get $leaf_nets ${branch}_$kind]
 }
+set free_groups {}
+foreach sink $free_sinks {
+  if {$sink eq $open_clock} continue
+  set kind [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend free_groups $kind $sink
+}
+dict for {kind group} $free_groups {
+  set sx 0
+  set sy 0
+  foreach sink $group {
+    lassign [$sink getAvgXY] found x y
+    incr sx $x
+    incr sy $y
+  }
+  set net [trunk_buffer free_$kind [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] $port]
+  dict set leaf_nets free_$kind $net
+  foreach sink $group {
+    $sink disconnect
+    $sink connect $net
+  }
+}
 foreach leaf [lsort [dict keys $leaf_nets]] {
   set net [dict get $leaf_nets $leaf]
   utl::report "clock leaf $leaf: [expr {[$net getITermCount] - 1}] sinks"
@@ -239,7 +349,7 @@ foreach leaf [lsort [dict keys $leaf_nets]] {
 # are renamed to plain words.
 set tree_nets [lmap net [dict values $leaf_nets] { $net getName }]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $core_gate} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set plain [string trim [regsub -all {[^A-Za-z0-9_]+} [$gated getName] _] _]
@@ -250,6 +360,16 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 
 global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
+# The tree builder clones the driver of a clock net whose sinks lie far
+# apart, but never a fixed one. Behind the core gate it cloned 11 clock gates
+# and trunk buffers, whose branches then escaped the balance, so the trunk
+# and the gates are held from here on.
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Without -repair_clock_nets, which would add repeaters to the trunk of its
 # own accord. CTS_ARGS replaces the stock flags, CTS_BUF_LIST among them, so

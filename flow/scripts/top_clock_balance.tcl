@@ -59,6 +59,29 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# Behind the core gate the tree builder clones clock gates and trunk leaf
+# buffers whose sinks lie far apart, and the clones' branches escape the
+# balance below (11 clones, 9,700 hold buffers after the tree on the first
+# gated top). Each clone's loads go back to its original and the clone is
+# removed.
+set unclone 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} continue
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} { utl::error FLW 966 "no original for [$inst getName]" }
+  set clone_net [[$inst getFirstOutput] getNet]
+  set original_net [[$original getFirstOutput] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $original_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  incr unclone
+}
+utl::report "clock clones merged into their originals: $unclone"
+
 # Branches of core_clk and where a delay goes in: each tap's leaf root for
 # its ungated registers, each clock gate for the registers behind it, and
 # each column's tile buffer for its tile clock pins.
@@ -69,7 +92,15 @@ foreach inst [$block getInsts] {
   if {[regexp {^clock_trunk_(.+)_registers$} $name -> tap]} {
     dict set branches $tap [list registers [$inst findITerm A] [register_pins [[$inst findITerm Y] getNet]]]
   } elseif {[string match ICG* $master]} {
-    if {[get_full_name [get_property [get_pins $name/CLK] clocks]] ne "core_clk"} continue
+    if {$name eq $::env(VDS_CORE_GATE)} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] == 0} { utl::error FLW 964 "no clock pin on $name" }
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] == 0} {
+      utl::warn FLW 965 "no clock reaches $name, left out of the balance"
+      continue
+    }
+    if {[get_full_name $clocks] ne "core_clk"} continue
     set pins [register_pins [[$inst findITerm GCLK] getNet]]
     if {[llength $pins] > 0} { dict set branches $name [list registers [$inst findITerm CLK] $pins] }
   } elseif {[regexp {^clock_trunk_(column[0-9])_tiles$} $name -> tap]} {

@@ -105,6 +105,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Left free, the tree builder took BUFx24 for every level, and 265 of them
 # crowded the merge fence until one of its flops found no site.
 export CTS_BUF_LIST       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export VDS_CORE_GATE        = u_core_gate/u_icg
+export VDS_CORE_GATE_CELL   = ICGx4_ASAP7_75t_L
 export VDS_CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export VDS_CLOCK_TRUNK_SPAN = 135
 export VDS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
