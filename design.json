@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=idle +seed=2",
+      "+test=idle,sleep +seed=2",
       "+test=resets_core +seed=3",
       "+test=resets_apb +seed=4",
       "+test=resets_both +seed=5",
@@ -73,8 +73,7 @@
       "+test=batches +seed=9",
       "+test=review +seed=10",
       "+test=tree_model +seed=11",
-      "+test=surface +seed=12",
-      "+test=sleep +seed=13"
+      "+test=surface +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ module vds_cfg_cdc (
   input  wire [18:0]  batch_pool,
   input  wire [18:0]  batch_sat,
   input  wire [31:0]  batch_emitted,
-  output wire         busy
+  output reg          busy
 );
 
   localparam [119:0] CFG_DEFAULT = {24'h01_0000, 96'd0};
@@ -242,7 +242,15 @@ module vds_cfg_cdc (
   end
 
   // The synchronizers run on the free clock, and a request that they pass or
-  // a handshake in flight keeps the core awake.
-  assign busy = (cfg_req_sync ^ cfg_ack) | reload_req | !reload_done | snap_pending | snap_req | snap_ack_sync;
+  // a handshake in flight keeps the core awake. The flag is registered, since
+  // its terms come from both ends of the die and the core gate's control
+  // stands at the clk port. A request is held until the core takes it, so
+  // the cycle of delay loses none.
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      busy <= 1'b1;
+    else
+      busy <= (cfg_req_sync ^ cfg_ack) | reload_req | !reload_done | snap_pending | snap_req | snap_ack_sync;
+  end
 
 endmodule

@@ -88,7 +88,6 @@ module vds_quant #(
 
   wire accept = s_axis_tvalid & s_axis_tready;
   wire batch_start = accept & batch_first;
-  wire point_load = point_move & (spare_valid | accept);
   wire spare_load = accept & !point_move;
   wire spare_next = spare_valid ? !point_move : spare_load;
   wire first_next = accept ? s_axis_tlast : batch_first;
@@ -125,9 +124,13 @@ module vds_quant #(
   wire spare_clk;
   wire point_clk;
 
+  // The input gates open on s_axis_tready rather than on a taken beat, so
+  // that s_axis_tvalid, which has most of the period as input delay, reaches
+  // no gate enable. A register loaded without a beat is not valid and is not
+  // read.
   vds_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load | !rst_n),
+    .enable      ((s_axis_tready & !point_move) | !rst_n),
     .test_enable (test_mode),
     .gclk        (spare_clk)
   );
@@ -140,7 +143,7 @@ module vds_quant #(
 
   vds_clock_gate u_point_gate (
     .clk         (clk),
-    .enable      (point_load | !rst_n),
+    .enable      ((point_move & (spare_valid | s_axis_tready)) | !rst_n),
     .test_enable (test_mode),
     .gclk        (point_clk)
   );
@@ -160,7 +163,7 @@ module vds_quant #(
 
   vds_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      ((point_load & (spare_valid ? spare_first : batch_first)) | !rst_n),
+    .enable      ((point_move & (spare_valid ? spare_first : s_axis_tready & batch_first)) | !rst_n),
     .test_enable (test_mode),
     .gclk        (cfg_clk)
   );

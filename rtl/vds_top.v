@@ -64,7 +64,7 @@ module vds_top (
   wire [52:0]  head_data;
   wire         head_take;
   wire         core_clk;
-  wire         core_busy;
+  wire         busy_terms;
   wire         quant_idle;
   wire         crossing_busy;
   wire [7:0]   voxel_busy;
@@ -126,10 +126,16 @@ module vds_top (
   reg        core_enable;
   reg        core_gate_open;
 
-  assign core_busy = !(&spine_rst_n) | !tiles_ready | !quant_idle | (|point_valid) | (|count_valid) |
-                     (|credit_west) | (|pt_ready_west[31:0]) | (|voxel_busy) | (|merge_vx_ready) | m_axis_tvalid |
-                     batch_done | crossing_busy;
+  assign busy_terms = !(&spine_rst_n) | !tiles_ready | !quant_idle | (|point_valid) | (|count_valid) |
+                      (|credit_west) | (|pt_ready_west[31:0]) | (|voxel_busy) | (|merge_vx_ready) | m_axis_tvalid |
+                      batch_done | crossing_busy;
 
+  // The busy terms come from the whole spine, so they are registered before
+  // they reach the control at the clk port, and s_axis_tvalid, which has most
+  // of the period as input delay, joins after the register. After eight
+  // quiet cycles no term can rise without s_axis_tvalid or a held crossing
+  // request, so the cycle of delay cannot let the gate close on work.
+  reg  core_busy;
   wire core_active = core_busy | s_axis_tvalid;
   wire core_settled = quiet_count == QUIET_CYCLES;
 
@@ -137,10 +143,12 @@ module vds_top (
   // taken on an edge that the gate holds back
   always @(posedge clk) begin
     if (!core_rst_n) begin
+      core_busy <= 1'b1;
       quiet_count <= 4'd0;
       core_sleep <= 1'b0;
       core_enable <= 1'b1;
     end else begin
+      core_busy <= busy_terms;
       if (core_active)
         quiet_count <= 4'd0;
       else if (!core_settled)

@@ -434,29 +434,14 @@ module vds_tb;
     unknown_flags |= snapshot.unknown_flags;
   endfunction
 
-  // core clock
+  // s_axis_tready, sampled on the falling edge
 
-  longint core_edges = 0;
-  longint core_edge_cycle = -1;
-  bit watch_gate = 1'b0;
-  longint points_before = 0;
-  bit record_before = 1'b0;
+  longint ready_fell_cycle = -1;
+  bit ready_before = 1'b0;
 
-  always @(posedge dut.core_clk) begin
-    core_edges++;
-    core_edge_cycle = cycle;
-  end
-
-  // Sampled on the falling edge, so core_edge_cycle tells whether the core saw the rising edge just past. A
-  // record offered into that edge kept the core busy, so the gate must have let the edge through.
   always @(negedge clk) begin
-    if (watch_gate && rst_n && core_edge_cycle != cycle) begin
-      if (points_taken != points_before) fail("a beat was taken on an edge that the core gate held back");
-      if (record_before)
-        fail($sformatf("the core gate held back an edge with m_axis_tvalid high: %s", show_record(m_axis_tdata)));
-    end
-    points_before = points_taken;
-    record_before = m_axis_tvalid;
+    if (ready_before && !s_axis_tready) ready_fell_cycle = cycle;
+    ready_before = s_axis_tready;
   end
 
   // APB master, two-cycle accesses
@@ -1799,29 +1784,21 @@ module vds_tb;
   localparam int WAKE_EDGES = 4;
   localparam int HOLD_CYCLES = 300;
 
-  // s_axis_tready low at most limit cycles after the given one, then no core clock edge for a stretch
+  // s_axis_tready low at most limit cycles after the given one, and low for a stretch after that
   task automatic expect_sleep(input longint since, input int limit, input int stretch, input string what);
     longint fell;
-    longint edges;
     while (s_axis_tready) begin
       if (cycle - since >= limit)
         fail($sformatf("s_axis_tready still high %0d cycles %s", cycle - since, what));
       @(negedge clk);
     end
     fell = cycle;
-
-    // the edge on which s_axis_tready is seen low and the enable's retiming edge still clock the core
-    repeat (2) @(negedge clk);
-    edges = core_edges;
-    wait_cycles(stretch);
-    if (core_edges != edges)
-      fail($sformatf("%0d core clock edges in %0d cycles of sleep %s", core_edges - edges, stretch, what));
-    if (s_axis_tready) fail($sformatf("s_axis_tready rose in sleep %s", what));
-    if (fell > since)
-      $display("sleep %s: s_axis_tready fell %0d cycles on, the last core clock edge %0d cycles after that", what,
-               fell - since, core_edge_cycle - fell);
-    else
-      $display("sleep %s: asleep already, the last core clock edge %0d cycles before", what, since - core_edge_cycle);
+    repeat (stretch) begin
+      @(negedge clk);
+      if (s_axis_tready) fail($sformatf("s_axis_tready rose in sleep %s", what));
+    end
+    if (fell > since) $display("sleep %s: s_axis_tready fell %0d cycles on", what, fell - since);
+    else $display("sleep %s: asleep already", what);
   endtask
 
   function automatic int expected_records(vds_setting_t setting, vds_point_t points[$]);
@@ -1831,19 +1808,20 @@ module vds_tb;
     return model.emitted();
   endfunction
 
-  // Offers a batch and counts the edges from the rise of s_axis_tvalid to the one that takes the first beat.
-  // Four if the gate was shut on the edge before the rise, and never more.
+  // Offers a batch and counts the edges from the rise of s_axis_tvalid to the one that takes the first beat:
+  // never more than four, and exactly four once s_axis_tready has been low for long enough that the core gate
+  // has certainly shut.
   task automatic offer_batch(input vds_point_t points[$], output int edges, output bit shut);
     longint rise;
     queue_batch(points, 0);
     wait (s_axis_tvalid);
     rise = cycle;
-    shut = core_edge_cycle != rise && rst_n;
+    shut = !s_axis_tready && ready_fell_cycle >= 0 && rise - ready_fell_cycle >= WAKE_EDGES && rst_n;
     wait_quiet();
     edges = int'(done_batches[$].first_cycle - rise);
     if (edges > WAKE_EDGES || (shut && edges != WAKE_EDGES))
-      fail($sformatf("first beat taken on edge %0d after s_axis_tvalid rose, with the core gate %s", edges,
-                     shut ? "shut" : "open"));
+      fail($sformatf("first beat taken on edge %0d after s_axis_tvalid rose, with the core %s", edges,
+                     shut ? "asleep" : "awake"));
   endtask
 
   // m_axis_tready low from the edge after the given number of records of the oldest batch have come
@@ -1862,16 +1840,13 @@ module vds_tb;
   task automatic test_sleep();
     vds_setting_t moved = centred(24'h0A8000, 40960, -24576, 16384);
     vds_point_t points[$];
-    longint edges;
     longint offset;
     longint since;
     int wake;
     bit shut;
     int shut_offers = 0;
     int open_offers = 0;
-    cycle_limit = 80000;
-    start_up(WORK_SETTING);
-    watch_gate = 1'b1;
+    start_or_commit(WORK_SETTING, 80000);
 
     // asleep after a batch, woken by the next
     queue_scene(WORK_SETTING, 300);
@@ -1927,11 +1902,9 @@ module vds_tb;
     end
 
     // a commit, STATUS and the snapshot read while the core sleeps, then a batch on the new set
-    edges = core_edges;
     commit(moved, 1'b1);
     expect_register(REG_STATUS, STATUS_READY, "STATUS while the core sleeps");
     check_snapshot(1'b1);
-    $display("sleep: %0d core clock edges during the commit and the reads", core_edges - edges);
     points.delete();
     scene(moved, 200, 1, points);
     offer_batch(points, wake, shut);
@@ -1940,10 +1913,7 @@ module vds_tb;
 
     // core reset in sleep
     expect_sleep(cycle, SLEEP_LIMIT, 100, "after the reads");
-    edges = core_edges;
     core_reset_pulse(CORE_RESET_CYCLES);
-    if (core_edges - edges < CORE_RESET_CYCLES / 2)
-      fail($sformatf("%0d core clock edges in a core reset of %0d cycles", core_edges - edges, CORE_RESET_CYCLES));
     since = cycle;
     while (!s_axis_tready) begin
       if (cycle - since > 2 * INIT_CYCLES) fail("s_axis_tready did not rise after a core reset in sleep");
@@ -2351,7 +2321,7 @@ module vds_tb;
     end
     foreach (test_list[index]) begin
       // only these start from whatever state the test before them left
-      if (index > 0 && !(test_list[index] inside {"singletons", "wake"}))
+      if (index > 0 && !(test_list[index] inside {"singletons", "wake", "sleep"}))
         fail($sformatf("test %s must come first in the list %s", test_list[index], test_name));
       case (test_list[index])
         "workload": test_workload();

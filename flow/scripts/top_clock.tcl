@@ -87,10 +87,18 @@ foreach iterm [$clock_net getITerms] {
 # top-route-8). A gate moves onto the register nearest the centre of its
 # registers, which stands in a row, and the legalization after the trunk
 # places it beside.
+
+# The wrapper's ICGx1 RVT took 60 to 70 ps into a 7 fF root and asked 70 to
+# 80 ps of setup at its enable, which left the quantizer's input gates short
+# by up to 113.5 ps at global routing on the first gated top. Each gate of
+# the core takes VDS_GATE_CELL instead.
+set gate_cell [$db findMaster $::env(VDS_GATE_CELL)]
+if {$gate_cell eq "NULL"} { utl::error FLW 968 "no cell $::env(VDS_GATE_CELL) for the clock gates" }
 set ::vds_gates_moved 0
 foreach sink [concat $sinks $free_sinks] {
   set inst [$sink getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_cell
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set points {}
