@@ -486,8 +486,8 @@ Clocks and test
 ``core_clk`` enters at ``clk`` on the west end of the spine. A buffer at the
 port drives the core gate beside it and one leaf root each for the registers
 and the gates that stay on the free clock. From the core gate a trunk runs
-along the spine's centre line to a root at the middle of the tile rows. From the root a driver in each half of the spine
-feeds three taps: the west end, columns 0 and 1 in the west half, columns 2
+along the spine's centre line to a root at the middle of the tile rows. From
+the root a driver in each half of the spine feeds three taps: the west end, columns 0 and 1 in the west half, columns 2
 and 3 and the east end in the east half. Trunk wires are at most 135 um
 between buffers. At each column tap a tile buffer drives the two tile clock
 pins, which face each other across the spine. Each tap also drives one leaf
@@ -516,9 +516,14 @@ asserted, while any tile holds ``st_ready`` low, while the quantizer holds fewer
 than its four batch credits (a batch is open or its trailer has not left),
 while a point, a count or a credit is in the quantizer or on the spine, while
 a tile or a voxel stage offers a record or the merge returns a slot, while
-``m_axis_tvalid`` is high and in the cycle of a trailer. After eight cycles in
-which the core is not busy and ``s_axis_tvalid`` is low, the gate requests
-sleep. ``s_axis_tready`` falls on the next edge, and the gate closes only
+``m_axis_tvalid`` is high and in the cycle of a trailer. These terms come
+from the whole spine, so the control sees them through a register, one edge
+late, and the crossing's own flag is registered as well. ``s_axis_tvalid``
+reaches the control directly. After eight cycles in which the core is not
+busy and ``s_axis_tvalid`` is low, the gate requests sleep. No busy term can
+rise in a core that has been quiet that long unless ``s_axis_tvalid`` rises
+or a held crossing request arrives, so the late terms cannot close the gate
+on work, and a commit in sleep wakes the core two edges later. ``s_axis_tready`` falls on the next edge, and the gate closes only
 after ``s_axis_tready`` has been seen low, so no beat is taken on an edge that
 the gate holds back. The gate sees the clock a trunk ahead of the registers,
 so its enable is retimed by a register on the port buffer's clock beside it,
@@ -526,6 +531,12 @@ which adds one edge both ways. ``s_axis_tvalid`` wakes the core, and the beat
 is taken on the fourth edge after ``s_axis_tvalid`` rises. The gate opens on
 the second edge of a core reset and stays open while it is asserted, and it
 is open through its test enable.
+
+The quantizer's input register, its spare and its set in use have clock
+gates that open while ``s_axis_tready`` is high rather than on a taken beat,
+because ``s_axis_tvalid`` has most of the period as input delay and the gates
+see the clock ahead of their registers. A register loaded without a beat is
+not valid and is not read.
 
 In a tile the clock pin feeds the root gate, which stands beside the pin, and
 the input queue and the output queue each have a gate of their own on the
