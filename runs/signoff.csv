@@ -12,7 +12,7 @@ vds_tile,excepted_endpoints,0
 vds_tile,exceptions,4
 vds_tile,hold_slack_ns,0.005594
 vds_tile,period_ns,1.25
-vds_tile,power_mw,37.4283
+vds_tile,power_mw,37.4087
 vds_tile,setup_slack_ns,0.001989
 vds_tile,synth_cells,41854
 vds_tile,timed_endpoints,22604

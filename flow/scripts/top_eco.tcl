@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 set split 0
+set index 0
 dict for {name entry} $slow_nets {
   lassign $entry net slew sink
   set driver [$net getFirstOutput]
@@ -111,8 +112,10 @@ dict for {name entry} $slow_nets {
     continue
   }
   set master [[ord::get_db] findMaster $::env(VDS_ECO_CLOCK_CELL)]
-  set buffer [odb::dbInst_create $block $master clock_split_$split]
-  set out [odb::dbNet_create $block clock_split_${split}_net]
+  # the clock tree stage's own split buffers take the first numbers
+  while {[$block findInst clock_split_$index] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block $master clock_split_$index]
+  set out [odb::dbNet_create $block clock_split_${index}_net]
   $out setSigType CLOCK
   foreach iterm $far {
     $iterm disconnect
@@ -125,7 +128,7 @@ dict for {name entry} $slow_nets {
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   utl::report [format "clock: %s, %d sinks beyond %s um get clock_split_%d at (%.1f, %.1f) (%.1f ps at %s)" \
-    $name [llength $far] $::env(VDS_ECO_CLOCK_REACH) $split [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $slew $sink]
+    $name [llength $far] $::env(VDS_ECO_CLOCK_REACH) $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $slew $sink]
   incr split
 }
 utl::report "clock: $split leaf nets split"
