@@ -86,8 +86,8 @@ VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile spare-c
 VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
 
 # Revision A1: its tile ECO, views and checks run beside the A0 top's flow,
-# its tile's sign-off beside the A0 top's, and the A1 top, which is the
-# final A0 top with the A1 tile's GDS, with its sign-off last.
+# and its tile's sign-off and the A1 top, which is the final A0 top with the
+# A1 tile's GDS, with its sign-off, beside the A0 top's sign-off.
 comma := ,
 VDS_SIGNOFF_A1_TILE := tile-a1-synth tile-a1 tile-a1-views a1-spare-check a1-spare-check-test a1-xor a1-xor-test
 VDS_SIGNOFF_A1_TOP := top-a1 a1-xor-top
@@ -100,8 +100,7 @@ signoff:
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh begin
 	-$(MAKE) -j 2 $(if $(VDS_DRY),-O) signoff-tile-flow signoff-rtl-checks
 	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks signoff-a1-tile
-	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run
-	-$(MAKE) signoff-a1-top
+	-$(MAKE) -j 5 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run signoff-a1-top
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh summary $(VDS_SIGNOFF_STEPS)
 
 signoff-tile-flow:
