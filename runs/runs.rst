@@ -600,6 +600,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_5`
+   * - clean-1
+     - both
+     - ``make signoff`` at commit fd6795c in a clone with an empty ``build/``: the tile to its views in 1 h 54 min, the top through its ECO round in 2 h 22 min, SIGNOFF PASS on the rebuilt tile, 4 h 52 min to the start of the top's sign-off on a shared machine; stopped during the top's sign-off to end the round (idle-power-tile failed on an out-of-memory kill of its build by side work)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_6`
+   * - core-gate-1
+     - vds_top
+     - attempt at the top's idle power, a clock gate at the root of ``core_clk`` (``runs/core_gate.patch``), to global routing: idle 4.11% at global routing (6.81% for an earlier version at the clock tree) against 32.84% for the release top after its tree; setup misses at the quantizer's gate enables fed from ``s_axis_tvalid``; not merged
+     - -293
+     - -925
+     - +4.2
+     - 0
+     - not routed
+     - 
+     - :doc:`closure_6`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

@@ -34,11 +34,19 @@ the tile's sign-off (RTL, bench, configurations, limits, record, databases)
 has changed since. Their runs at this round's commit were stopped without a
 verdict after 2 hours 40 minutes, with no check failed (runs/closure_5.rst).
 
+After Release 1.0 this round measured part of `make signoff` from an empty
+`build/` (run clean-1), made the first attempt at the top's idle power (a
+clock gate at the root of the core, attempt core-gate-1, kept as
+`runs/core_gate.patch` and not merged), and moved the A1 top's sign-off
+beside the A0 top's in `make signoff` (runs/closure_6.rst). No database or
+verdict of the release changed.
+
 The layer XOR of A1 against A0 differs only on metal and via layers at both
 levels (11 layers each). One own check fails and stays open: the top's own
 cells idle at 32.51% of their full load against the 15% that the project
 holds each level to (the block as a whole idles at 5.86% and passes). The
-`make signoff` wall time from an empty `build/` is not measured.
+`make signoff` wall time from an empty `build/` is measured only in part
+(run clean-1).
 
 The figures below come from one chain in the main build, at the flow of
 commit 95b45b1: the tile of run tile-route-5 with its ECO round tile-eco-6
@@ -74,7 +82,7 @@ unchanged since its freeze.
 | top clock tree | as few buffers as the balance needs | 506 delay buffers, 6,238 hold buffers after the tree and 243 after global routing, 53 in the ECO round (top-route-10: 508, 6,357 and 353) | top-route-12, top-eco-7 | 95b45b1 |
 | static IR drop per rail | tile 1.0%, top 2.0% | tile VDD 0.248%, VSS 0.233%; top VDD 1.33%, VSS 1.54% at the specification's feed points, on 307.1 mW of which 299.4 mW is the tiles' counted as macro power | sign-off ir (tile-release-2, top-release-3) | 68d8e68, f6bb2b8 |
 | SLVT share | at most 32% per level | tile 0.4%, top 0.6% (224 of 40,503 cells) | `make slvt-share-tile` on tile-eco-6, `make slvt-share-top` on top-eco-7 | 68d8e68, 887501e |
-| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW: 2.07 mW in trunk, delay and tree buffers that no clock gate stops, 0.68 mW in register clock pins) fail the level's 15% | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-eco-7, `make idle-power-breakdown-top` (idle-power-breakdown-1) | 68d8e68, 887501e, 4c12d31 |
+| idle standard-cell power | at most 15% of full load | tile 3.13% (eight tiles, TT); A1 tile 3.14%; whole block 5.86% (5.44 of 92.74 mW) passes; the top's own cells 32.51% (2.80 of 8.62 mW: 2.07 mW in trunk, delay and tree buffers that no clock gate stops, 0.68 mW in register clock pins) fail the level's 15%. A clock gate at the root of the core (attempt core-gate-1, not merged) reads 4.11% at global routing, against 32.84% for the release top after its clock tree | `make idle-power-tile` on tile-eco-6 and A1, `make idle-power-top` on top-eco-7, `make idle-power-breakdown-top` (idle-power-breakdown-1) | 68d8e68, 887501e, 4c12d31 |
 | tile spare cells | 2% of cell area, flops on chains, spread | 2.56%, every spare flop on a chain, farthest free spot 8.2 um from a spare gate | `make spare-check-tile` on tile-eco-6 | 68d8e68 |
 | top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,554.1 um2), every spare flop on a chain, farthest free spot 38.2 um from a spare gate (at most 40) | `make spare-check-top` on top-eco-7 | 887501e |
 | scan shift | every chain | tile 4 of 4 chains, 5,330 of 5,330 flops; top 17 of 17 chains, 5,706 of 5,706 top flops and every tile's | `make scan-sim-tile` on tile-eco-6, `make scan-sim-top` on top-eco-7 | 68d8e68, 887501e |
@@ -86,7 +94,7 @@ unchanged since its freeze.
 | revision A1, tile | both changes, at most 30 spare gates each | 0 spare gates for insertion gating (one pin moved), 8 for the singleton filter; XOR 11 layers differ, all metal or via; **SIGNOFF PASS** at `vds_tile_a1`, also with `--release` (30 checks, frozen 7 of 7 against the A0 tile) | `make tile-a1 checks-a1`, A1 tile `signoff run --release` (tile-a1-release-1) | 68d8e68 |
 | revision A1, top | XOR metal and via only | the A0 top of top-eco-7 with the A1 tile's GDS: XOR 11 layers differ, all metal or via; frozen 8 of 8 against the A0 top's routed DEF; **SIGNOFF PASS** with `--release`, 31 checks (bench 16 of 16 with the A1 filter, mutants 26 of 30 and 17 of 20, IR drop 1.33% and 1.54% at the feed points, power 306.8 mW) | `make top-a1 a1-xor-top`, A1 top `signoff run --release` (top-a1-release-3) | e14410c |
 | CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME: passes in 66 minutes, with the function checks at -j 6 beside a release run; the landing CI of the last round passed in 34.3 minutes (2,058 s) | `.ci/run` (ci-clone-1) | 1a431f6 |
-| `make signoff` wall time | about six hours | not measured from an empty `build/`; from the pieces, about 7.5 to 8 hours on its longest path: tile to GDS about 2.5 hours, its ECO round 30 minutes, the top to GDS 1 hour 20 minutes, its ECO round 57 minutes, the top's whole run 91 minutes, then the A1 top's; the tile's run and the checks go beside | runs/closure_4.rst, runs/closure_5.rst | not run |
+| `make signoff` wall time | about six hours | measured in part from an empty `build/`: the tile to its views in 1 h 54 min, then the top through its ECO round in 2 h 22 min beside the tile's sign-off (SIGNOFF PASS on the rebuilt tile) and checks, 4 h 52 min to the start of the top's sign-off on a machine shared with other work; the run was stopped during the top's sign-off. With the A1 top's sign-off now beside the A0 top's, the longest path is about 6 to 6.5 hours | `make signoff` in a clone with an empty `build/` (clean-1), runs/closure_6.rst | fd6795c |
 
 Closed for A0:
 
@@ -112,10 +120,19 @@ Open (in `signoff/pending` where a check judges it):
 - Top idle power of the top's own cells, A0 and A1 alike: 32.51% (2.80 of
   8.62 mW). The trunk, delay and tree buffers that no clock gate stops burn
   2.07 mW of it, and 1,154 top registers have no clock gate
-  (runs/closure_5.rst). It needs a gate on the top's own trunk, a change to
-  the frozen top RTL; not attempted.
-- `make signoff` wall time from an empty `build/`: not measured; about 7.5
-  to 8 hours from the pieces, over the aim of about six.
+  (runs/closure_5.rst). Attempt core-gate-1 puts a clock gate at the root of
+  the core, ahead of the trunk. On a quick bench build every test passes on
+  it, a new sleep test among them, and at global routing the top idles at
+  4.11%, but its layout does not close yet: setup misses there by 293 ps at
+  the quantizer's gate enables (runs/closure_6.rst). It is kept as
+  `runs/core_gate.patch` and is not part of Release 1.0.
+- `make signoff` wall time from an empty `build/`: measured in part (run
+  clean-1: the tile to its views in 1 h 54 min, the top through its ECO
+  round in 2 h 22 min on a shared machine), not to the end; about 6 to 6.5
+  hours on its longest path, over the aim of about six.
+- The rebuilt tile of run clean-1 is not a byte copy of the release's tile:
+  its placement and tree are, its detailed route is not (runs/closure_6.rst).
+  The cause is not traced.
 - CI takes 34 to 66 minutes against the aim of about 20.
 - The A1 bench lets one quantizer mutant through that the A0 bench catches
   (number 7, `vds_quant.v:227`; runs/closure_5.rst). The mutant check of the
