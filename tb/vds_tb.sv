@@ -183,6 +183,12 @@ module vds_tb;
   int unknown_flags = 0;
   snapshot_t last_snapshot = '0;
 
+  // helpers marked no_inline_task become C++ functions whose insides verilator does not see when it orders
+  // the processes, hence IMPURE; they touch bench state only and leave dut ports, waits and fail, which an
+  // always block calls, to inlined code. voxel_point, tile_point, tile_key and centred stay inlined too,
+  // since a C++ call would take the random draws that their callers pass in an order the compiler picks.
+  /* verilator lint_off IMPURE */
+
   function automatic void fail(string reason);
     if (finished) return;
     finished = 1'b1;
@@ -337,7 +343,7 @@ module vds_tb;
     if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata, m_axis_tlast);
   endfunction
 
-  function automatic void take_record(logic [127:0] data, logic last);
+  function automatic void take_record(logic [127:0] data, logic last); /* verilator no_inline_task */
     vds_tb_batch batch;
     string problem;
     records_taken++;
@@ -375,7 +381,7 @@ module vds_tb;
     end
   endfunction
 
-  function automatic string judge(vds_tb_batch batch, logic [127:0] records[$], logic [127:0] trailer, int sequence_number);
+  function automatic string judge(vds_tb_batch batch, logic [127:0] records[$], logic [127:0] trailer, int sequence_number); /* verilator no_inline_task */
     string problems = "";
     vds_batch_model model;
     string problem;
@@ -400,11 +406,11 @@ module vds_tb;
     return problems;
   endfunction
 
-  function automatic string setting_text(vds_setting_t setting);
+  function automatic string setting_text(vds_setting_t setting); /* verilator no_inline_task */
     return $sformatf("origin %h %h %h scale %h", setting.origin_x, setting.origin_y, setting.origin_z, setting.scale);
   endfunction
 
-  function automatic void note_snapshot(vds_tb_batch batch);
+  function automatic void note_snapshot(vds_tb_batch batch); /* verilator no_inline_task */
     vds_batch_model model = batch.model;
     snapshot_t snapshot;
     bit sat_known = 1'b1;
@@ -500,7 +506,7 @@ module vds_tb;
     apb_write(REG_SCALE, {8'd0, setting.scale});
   endtask
 
-  function automatic void note_commit(vds_setting_t setting);
+  function automatic void note_commit(vds_setting_t setting); /* verilator no_inline_task */
     pending_setting = setting;
     held_setting = setting;
     commit_open = 1'b1;
@@ -540,7 +546,7 @@ module vds_tb;
 
   // resets
 
-  function automatic void note_core_reset();
+  function automatic void note_core_reset(); /* verilator no_inline_task */
     open_batch = null;
     closed.delete();
     out_records.delete();
@@ -559,7 +565,7 @@ module vds_tb;
     default_until = cycle + SETTLE_CYCLES;
   endtask
 
-  function automatic void note_apb_reset();
+  function automatic void note_apb_reset(); /* verilator no_inline_task */
     if (commit_open) begin
       add_candidate(core_sets, pending_setting);
       commit_open = 1'b0;
@@ -604,7 +610,7 @@ module vds_tb;
   endfunction
 
   // records of the oldest batch that waits for its trailer, by tile, against the first set it may use
-  function automatic string progress_text();
+  function automatic string progress_text(); /* verilator no_inline_task */
     vds_batch_model model;
     int received[TILES];
     string text = " (records by tile, came/expected:";
@@ -647,7 +653,7 @@ module vds_tb;
 
   // snapshots and interrupts
 
-  function automatic bit snapshot_matches(logic [31:0] values[6], snapshot_t snapshot);
+  function automatic bit snapshot_matches(logic [31:0] values[6], snapshot_t snapshot); /* verilator no_inline_task */
     return values[0] == 32'(snapshot.sequence_number) && values[1] == 32'(snapshot.accepted) &&
            values[2] == 32'(snapshot.grid) && (snapshot.pool < 0 || values[3] == 32'(snapshot.pool)) &&
            (snapshot.sat < 0 || values[4] == 32'(snapshot.sat)) && values[5] == 32'(snapshot.emitted) &&
@@ -700,7 +706,7 @@ module vds_tb;
   // point generation
 
   // the centre of a 1/32 sub-cell moved by up to 1/128 voxel, so the point lands exactly where it is aimed
-  function automatic logic [31:0] coordinate(logic [31:0] origin, logic [23:0] scale, int index, int position);
+  function automatic logic [31:0] coordinate(logic [31:0] origin, logic [23:0] scale, int index, int position); /* verilator no_inline_task */
     longint numerator = (longint'(index) * 64 + longint'(position) * 2 + 1) * (longint'(1) << 26);
     longint span = (longint'(1) << 25) / longint'(scale);
     longint value = longint'(signed'(origin)) + numerator / longint'(scale);
@@ -725,14 +731,14 @@ module vds_tb;
                        random_below(32), random_below(32), random_below(32), random_below(256));
   endfunction
 
-  function automatic vds_point_t key_point(vds_setting_t setting, longint key);
+  function automatic vds_point_t key_point(vds_setting_t setting, longint key); /* verilator no_inline_task */
     logic [10:0] x, y, z;
     key_index(key, x, y, z);
     return voxel_point(setting, int'(x), int'(y), int'(z), random_below(32), random_below(32), random_below(32),
                        random_below(256));
   endfunction
 
-  function automatic void shuffle(ref vds_point_t points[$]);
+  function automatic void shuffle(ref vds_point_t points[$]); /* verilator no_inline_task */
     vds_point_t swap;
     for (int index = points.size() - 1; index > 0; index--) begin
       int other = random_below(index + 1);
@@ -745,7 +751,7 @@ module vds_tb;
   // ground patches, walls and clumps around the sensor in every octant, with the beams firing at the
   // clusters in turn so that the stream visits the octants evenly, as the throughput figure assumes
   function automatic void scene(input vds_setting_t setting, input int count, input int clusters_per_octant,
-                                ref vds_point_t points[$]);
+                                ref vds_point_t points[$]); /* verilator no_inline_task */
     int low_x[$], low_y[$], low_z[$], size_x[$], size_y[$], size_z[$], shade[$];
     int order[$];
     int next = 0;
@@ -781,7 +787,7 @@ module vds_tb;
     end
   endfunction
 
-  function automatic void queue_batch(input vds_point_t points[$], input int gap);
+  function automatic void queue_batch(input vds_point_t points[$], input int gap); /* verilator no_inline_task */
     beat_t beat;
     foreach (points[index]) begin
       beat.data = point_beat(points[index]);
@@ -791,13 +797,13 @@ module vds_tb;
     end
   endfunction
 
-  function automatic void queue_scene(vds_setting_t setting, int count);
+  function automatic void queue_scene(vds_setting_t setting, int count); /* verilator no_inline_task */
     vds_point_t points[$];
     scene(setting, count, 2, points);
     queue_batch(points, 0);
   endfunction
 
-  function automatic void queue_single(vds_setting_t setting, int tile);
+  function automatic void queue_single(vds_setting_t setting, int tile); /* verilator no_inline_task */
     vds_point_t points[$];
     points.push_back(tile_point(setting, tile, random_below(1024), random_below(1024), random_below(1024)));
     queue_batch(points, 0);
@@ -1006,12 +1012,12 @@ module vds_tb;
     return voxel_key(11'(x + 1024 * (tile & 1)), 11'(y + 512 * (tile & 2)), 11'(z + 256 * (tile & 4)));
   endfunction
 
-  function automatic longint random_tile_key(int tile);
+  function automatic longint random_tile_key(int tile); /* verilator no_inline_task */
     return tile_key(tile, random_below(1024), random_below(1024), random_below(1024));
   endfunction
 
   // a dense block that overruns every leaf bank and a scatter that overruns every node bank
-  function automatic vds_tree_plan overrun_plan(int tile);
+  function automatic vds_tree_plan overrun_plan(int tile); /* verilator no_inline_task */
     vds_tree_plan plan = new();
     int corner = random_below(900);
     for (int x = 0; x < 12; x++)
@@ -1024,7 +1030,7 @@ module vds_tb;
   endfunction
 
   // every node row and, if asked, every leaf row of the tile taken, none over
-  function automatic vds_tree_plan full_plan(int tile, bit fill_leaves);
+  function automatic vds_tree_plan full_plan(int tile, bit fill_leaves); /* verilator no_inline_task */
     vds_tree_plan plan = new();
     int misses = 0;
     longint key;
@@ -1053,14 +1059,14 @@ module vds_tb;
   endfunction
 
   function automatic void plan_points(vds_setting_t setting, vds_tree_plan plan, int repeat_percent,
-                                      ref vds_point_t points[$]);
+                                      ref vds_point_t points[$]); /* verilator no_inline_task */
     foreach (plan.keys[index]) begin
       points.push_back(key_point(setting, plan.keys[index]));
       if (random_below(100) < repeat_percent) points.push_back(key_point(setting, plan.keys[index]));
     end
   endfunction
 
-  function automatic void light_traffic(vds_setting_t setting, int count, int skip_a, int skip_b, ref vds_point_t points[$]);
+  function automatic void light_traffic(vds_setting_t setting, int count, int skip_a, int skip_b, ref vds_point_t points[$]); /* verilator no_inline_task */
     for (int index = 0; index < count; index++) begin
       int tile = random_below(8);
       if (tile != skip_a && tile != skip_b)
@@ -1201,7 +1207,7 @@ module vds_tb;
   endfunction
 
   // raw Q16.16 points within a span of the sensor, half of them in small clumps
-  function automatic void raw_points(int count, int span, ref vds_point_t points[$]);
+  function automatic void raw_points(int count, int span, ref vds_point_t points[$]); /* verilator no_inline_task */
     int centre_x[16], centre_y[16], centre_z[16];
     foreach (centre_x[index]) begin
       centre_x[index] = random_range(-span, span);
@@ -1226,7 +1232,7 @@ module vds_tb;
   endfunction
 
   // raw Q16.16 points anywhere in the grid of a set, with uniform fractions
-  function automatic void grid_points(vds_setting_t setting, int count, ref vds_point_t points[$]);
+  function automatic void grid_points(vds_setting_t setting, int count, ref vds_point_t points[$]); /* verilator no_inline_task */
     longint span = (longint'(2048) << 32) / longint'(setting.scale);
     for (int index = 0; index < count; index++) begin
       vds_point_t point;
@@ -1238,7 +1244,7 @@ module vds_tb;
     end
   endfunction
 
-  function automatic void queue_raw(int count);
+  function automatic void queue_raw(int count); /* verilator no_inline_task */
     vds_point_t points[$];
     raw_points(count, 20 << 16, points);
     queue_batch(points, 0);
@@ -1609,7 +1615,7 @@ module vds_tb;
   localparam int LAYOUTS = 5;
 
   // distinct voxels of a tile in Morton order, about half of them in one group of 64 so that paths are shared
-  function automatic void tile_voxels(int tile, int count, ref longint keys[$]);
+  function automatic void tile_voxels(int tile, int count, ref longint keys[$]); /* verilator no_inline_task */
     bit used[longint];
     longint base = random_tile_key(tile);
     longint key;
@@ -1624,7 +1630,7 @@ module vds_tb;
     keys.sort();
   endfunction
 
-  function automatic int layout_count(int layout, int index, int voxels);
+  function automatic int layout_count(int layout, int index, int voxels); /* verilator no_inline_task */
     case (layout)
       LAYOUT_FIRST: return index == 0 ? 1 : random_range(2, 4);
       LAYOUT_LAST: return index == voxels - 1 ? 1 : random_range(2, 4);
@@ -1633,14 +1639,14 @@ module vds_tb;
     endcase
   endfunction
 
-  function automatic void layout_points(int tile, int layout, ref vds_point_t points[$]);
+  function automatic void layout_points(int tile, int layout, ref vds_point_t points[$]); /* verilator no_inline_task */
     longint keys[$];
     tile_voxels(tile, layout == LAYOUT_ONLY ? 1 : layout == LAYOUT_ALL ? 24 : random_range(4, 12), keys);
     foreach (keys[index])
       repeat (layout_count(layout, index, keys.size())) points.push_back(key_point(WORK_SETTING, keys[index]));
   endfunction
 
-  function automatic bit layout_holds(vds_batch_model model, int tile, int layout);
+  function automatic bit layout_holds(vds_batch_model model, int tile, int layout); /* verilator no_inline_task */
     longint keys[$] = model.tile_keys[tile];
     int singles = 0;
     if (keys.size() == 0 || model.exhausted[tile]) return 1'b0;
@@ -1706,13 +1712,13 @@ module vds_tb;
     check_snapshot(1'b1);
   endtask
 
-  function automatic void repeated_points(int tile, int voxels, ref vds_point_t points[$]);
+  function automatic void repeated_points(int tile, int voxels, ref vds_point_t points[$]); /* verilator no_inline_task */
     longint keys[$];
     tile_voxels(tile, voxels, keys);
     foreach (keys[index]) repeat (random_range(2, 3)) points.push_back(key_point(WORK_SETTING, keys[index]));
   endfunction
 
-  function automatic void queue_spaced(input vds_point_t points[$], input int gaps[$]);
+  function automatic void queue_spaced(input vds_point_t points[$], input int gaps[$]); /* verilator no_inline_task */
     beat_t beat;
     foreach (points[index]) begin
       beat.data = point_beat(points[index]);
@@ -1768,7 +1774,7 @@ module vds_tb;
 
   // resets
 
-  function automatic vds_setting_t variant(int number);
+  function automatic vds_setting_t variant(int number); /* verilator no_inline_task */
     return centred(24'h090000 + 24'(number * 24'h001800), number * 12345, -number * 23456, number * 3456);
   endfunction
 
@@ -1776,7 +1782,7 @@ module vds_tb;
     while (cycle < target) @(negedge clk);
   endtask
 
-  task automatic queue_small(input int count);
+  task automatic queue_small(input int count); /* verilator no_inline_task */
     vds_point_t points[$];
     scene(WORK_SETTING, count, 1, points);
     queue_batch(points, 0);
@@ -2052,7 +2058,7 @@ module vds_tb;
   endtask
 
   // a voxel that shares the path of a key down to a level and takes octant there
-  function automatic longint branch(longint key, int level, int octant);
+  function automatic longint branch(longint key, int level, int octant); /* verilator no_inline_task */
     int shift = 3 * (LEVELS - 1 - level);
     longint low = shift > 0 ? longint'(random_word()) & ((longint'(1) << shift) - 1) : 0;
     return (key & ~((longint'(1) << (shift + 3)) - 1)) | (longint'(octant) << shift) | low;
@@ -2155,21 +2161,24 @@ module vds_tb;
       // only these start from whatever state the test before them left
       if (index > 0 && !(test_list[index] inside {"singletons", "wake"}))
         fail($sformatf("test %s must come first in the list %s", test_list[index], test_name));
+
+      // each test forks so that it becomes a C++ coroutine of its own, which compiles apart from the others;
+      // called plainly, every test would be inlined into this one block
       case (test_list[index])
-        "workload": test_workload();
-        "idle": test_idle();
-        "config": test_config();
-        "limits": test_limits();
-        "backpressure": test_backpressure();
-        "batches": test_batches();
-        "review": test_review();
-        "resets_core": test_resets_core();
-        "resets_apb": test_resets_apb();
-        "resets_both": test_resets_both();
-        "tree_model": test_tree_model();
-        "surface": test_surface();
-        "singletons": test_singletons();
-        "wake": test_wake();
+        "workload": fork test_workload(); join
+        "idle": fork test_idle(); join
+        "config": fork test_config(); join
+        "limits": fork test_limits(); join
+        "backpressure": fork test_backpressure(); join
+        "batches": fork test_batches(); join
+        "review": fork test_review(); join
+        "resets_core": fork test_resets_core(); join
+        "resets_apb": fork test_resets_apb(); join
+        "resets_both": fork test_resets_both(); join
+        "tree_model": fork test_tree_model(); join
+        "surface": fork test_surface(); join
+        "singletons": fork test_singletons(); join
+        "wake": fork test_wake(); join
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
       wait_quiet();
