@@ -18,9 +18,9 @@ model:
 
 # function checks of each level
 # Each testbench build claims four of the run's cores, so at -j 12 the bench,
-# coverage and mutant builds of a level compile side by side. A build spends
-# about ten minutes and 5.2 GB on one 62 MB C++ file, the testbench's main
-# initial block with all its tasks inlined, which one compiler process takes.
+# coverage and mutant builds of a level compile side by side. The bench forks
+# each test and keeps its helpers out of line, so that Verilator writes no
+# single function of the whole bench: a build takes about a minute and 1 GB.
 VDS_BENCH_JOBS ?= 12
 
 bench: $(addprefix bench-,$(LEVELS))
