@@ -620,6 +620,66 @@ slack here is an estimate. Overflow is the global router's final figure.
      - not routed
      - 
      - :doc:`closure_6`
+   * - core-gate-2a
+     - vds_top
+     - core gate, its control held at the clk port through global placement, to global routing
+     - -119.3
+     - -931.3
+     - +12.9
+     - 0
+     - not routed
+     - 
+     - :doc:`closure_7`
+   * - core-gate-2b
+     - vds_top
+     - core gate, registered crossing flag, the quantizer's input gates on ``s_axis_tready``, gates as ICGx2 SLVT, to global routing
+     - -141.4
+     - -718.8
+     - +13.3
+     - 0
+     - not routed
+     - 
+     - :doc:`closure_7`
+   * - core-gate-2c
+     - vds_top
+     - core gate, registered busy terms, to global routing (5,965 hold buffers after the tree, 319 at global routing, 552 delay buffers)
+     - +40.0
+     - 0
+     - +13.6
+     - 0
+     - not routed
+     - 
+     - :doc:`closure_7`
+   * - core-gate-2c-route
+     - vds_top
+     - detailed route and final report of core-gate-2c (53 minutes at 8 threads); the ECO round then stopped on a duplicate clock split name
+     - +43.4
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - 
+     - :doc:`closure_7`
+   * - tile-signoff-7
+     - vds_tile
+     - ``signoff run --record`` at -j 4 on tile-eco-6 with the core gate's top RTL in the bench: SIGNOFF PASS, 28 checks, 20 minutes
+     - +2.0
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 
+     - :doc:`closure_7`
+   * - tile-a1-signoff-7
+     - vds_tile_a1
+     - ``signoff run --record`` at -j 4 on the A1 tile: SIGNOFF PASS, 29 checks, 21 minutes (a first run failed size, equiv and gatesim for a missing A1 synthesis netlist in its build)
+     - +2.0
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 
+     - :doc:`closure_7`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

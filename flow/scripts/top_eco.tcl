@@ -107,8 +107,21 @@ dict for {name entry} $slow_nets {
       incr sy $y
     }
   }
+  # A leaf whose sinks all stand near its driver is over by its load, so the
+  # driver is upsized. Two register clock pins under such a leaf read 61.9 ps
+  # at TT in sign-off (limit 60) on the first gated top.
   if {[llength $far] == 0} {
-    utl::warn FLW 986 [format "clock: %s reaches %s at %.1f ps with every sink within %s um" $name $sink $slew $::env(VDS_ECO_CLOCK_REACH)]
+    set driver_inst [$driver getInst]
+    set bigger [[ord::get_db] findMaster $::env(VDS_ECO_CLOCK_UPSIZE_CELL)]
+    if {$bigger eq "NULL"} { utl::error FLW 987 "no cell $::env(VDS_ECO_CLOCK_UPSIZE_CELL)" }
+    if {![regexp {^BUFx(2|3|4|6f|8|10|12)_} [[$driver_inst getMaster] getName]]} {
+      utl::warn FLW 986 [format "clock: %s reaches %s at %.1f ps with every sink within %s um, driven by %s" \
+        $name $sink $slew $::env(VDS_ECO_CLOCK_REACH) [[$driver_inst getMaster] getName]]
+      continue
+    }
+    utl::report [format "clock: %s reaches %s at %.1f ps with every sink within %s um, %s upsized from %s to %s" \
+      $name $sink $slew $::env(VDS_ECO_CLOCK_REACH) [$driver_inst getName] [[$driver_inst getMaster] getName] [$bigger getName]]
+    $driver_inst swapMaster $bigger
     continue
   }
   set master [[ord::get_db] findMaster $::env(VDS_ECO_CLOCK_CELL)]
