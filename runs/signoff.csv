@@ -30,7 +30,7 @@ vds_tile_a1,excepted_endpoints,0
 vds_tile_a1,exceptions,4
 vds_tile_a1,hold_slack_ns,0.005648
 vds_tile_a1,period_ns,1.25
-vds_tile_a1,power_mw,37.4011
+vds_tile_a1,power_mw,37.3814
 vds_tile_a1,setup_slack_ns,0.001989
 vds_tile_a1,synth_cells,41858
 vds_tile_a1,timed_endpoints,22604
