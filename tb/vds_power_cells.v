@@ -60,6 +60,15 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & open;
 endmodule
 
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg open;
+
+  always_latch if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+
 module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
