@@ -93,7 +93,11 @@ foreach scope $::env(VDS_POWER_SCOPES) {
     set text [sta::redirect_string_end]
     if {$status} { fail "cannot read $vcd: $message" }
     if {![regexp {Annotated ([0-9]+) pin activities} $text -> read]} { fail "no annotation count from $vcd: $text" }
-    if {[regexp -line {^.*(differs from SDC clock period|has no vcd transitions).*$} $text line]} { fail "$vcd: $line" }
+    # The core clock gate stops the clock while the block is idle, so only
+    # the load run must show clock transitions.
+    set guard {differs from SDC clock period|has no vcd transitions}
+    if {$run eq "idle"} { set guard {differs from SDC clock period} }
+    if {[regexp -line "^.*($guard).*\$" $text line]} { fail "$vcd: $line" }
     lassign [annotation $register_pins] annotated pins registers
     set share [expr {double($registers) / [llength $register_pins]}]
     lassign [std_cell_power] std clock sequential leakage
