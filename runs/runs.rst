@@ -612,7 +612,7 @@ slack here is an estimate. Overflow is the global router's final figure.
      - :doc:`closure_6`
    * - core-gate-1
      - vds_top
-     - attempt at the top's idle power, a clock gate at the root of ``core_clk`` (``runs/core_gate.patch``), to global routing: idle 4.11% at global routing (6.81% for an earlier version at the clock tree) against 32.84% for the release top after its tree; setup misses at the quantizer's gate enables fed from ``s_axis_tvalid``; not merged
+     - attempt at the top's idle power, a clock gate at the root of ``core_clk`` (its diff, ``runs/core_gate.patch``, was removed once core-gate-2 was merged), to global routing: idle 4.11% at global routing (6.81% for an earlier version at the clock tree) against 32.84% for the release top after its tree; setup misses at the quantizer's gate enables fed from ``s_axis_tvalid``; not merged
      - -293
      - -925
      - +4.2
@@ -679,6 +679,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 
      - 0
      - 
+     - :doc:`closure_7`
+   * - core-gate-2c-eco
+     - vds_top
+     - ECO round on core-gate-2c (3 clock leaves split, 57 hold buffers, full route to 0 violations); sign-off top-signoff-7a: SIGNOFF FAIL on clocks alone, 61.9 ps of clock slew at TT on 2 pins (limit 60)
+     - +35.0
+     - 0
+     - +1.5
+     - 
+     - 0
+     - 5,637.5
+     - :doc:`closure_7`
+   * - core-gate-2c-eco2
+     - vds_top
+     - ECO round again with the slow leaf's driver upsized to BUFx16f; sign-off top-signoff-7b: SIGNOFF PASS, 29 checks, 44 minutes at -j 8; idle-power-top-8: the top's own cells 3.71%, block 3.21%
+     - +36.1
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 5,637.7
      - :doc:`closure_7`
 
 The project's own check scripts were first run on the placed levels in

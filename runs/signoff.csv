@@ -41,19 +41,19 @@ vds_top,bench_input_points_per_cycle,1
 vds_top,bench_output_records_per_cycle,0.788
 vds_top,bench_short_batch_points_per_cycle,0.4307
 vds_top,bench_surface_points_per_cycle,0.8598
-vds_top,cell_area_um2,5637.55
+vds_top,cell_area_um2,5637.69
 vds_top,core_area_um2,189378
 vds_top,die_area_um2,190339
 vds_top,excepted_endpoints,3288
 vds_top,exceptions,20
-vds_top,hold_slack_ns,0.001515
+vds_top,hold_slack_ns,0.002238
 vds_top,max_delays_ns,11.25
 vds_top,period_ns,1.25
-vds_top,power_mw,307.025
-vds_top,setup_slack_ns,0.034986
+vds_top,power_mw,307.028
+vds_top,setup_slack_ns,0.03607
 vds_top,synth_cells,30180
 vds_top,timed_endpoints,24206
-vds_top,wire_length_um,474061
+vds_top,wire_length_um,474154
 vds_top_a1,bench_idle_end_ns,5597.5
 vds_top_a1,bench_idle_start_ns,3097.7
 vds_top_a1,bench_input_points_per_cycle,1

@@ -1,4 +1,4 @@
-# Livenza-VDS: Release 1.0
+# Livenza-VDS: Release 1.0 and the core clock gate
 
 Livenza-VDS is the octree voxel downsampler of a lidar mapping SoC. Points
 arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels
@@ -15,12 +15,15 @@ instances of `vds_tile`, in two revisions: A0 and the metal-only A1.
 The routed top of run top-eco-7: eight tiles in two rows about the spine,
 the APB fence in the north-west corner, the quantizer in the west strip and
 the merge at the east end (full size: `runs/vds_top_eco.png`; the routed
-tile of run tile-eco-6: `runs/vds_tile_route.png`).
+tile of run tile-eco-6: `runs/vds_tile_route.png`). The gated top of run
+core-gate-2c-eco2, with the core gate at the clk port on the west edge:
+`runs/vds_top_gated_eco.png` (written by `flow/scripts/layout_image.tcl`).
 
 ## Status
 
-Release 1.0: both levels of both revisions give SIGNOFF PASS with `signoff
-run --release`, the sign-off command of this project:
+Release 1.0 (commit fd6795c) is the signed-off hand-off: both levels of both
+revisions give SIGNOFF PASS with `signoff run --release`, the sign-off
+command of this project:
 
 | level | revision | verdict | run | commit |
 |---|---|---|---|---|
@@ -29,37 +32,54 @@ run --release`, the sign-off command of this project:
 | `vds_top` | A0 | **SIGNOFF PASS**, 30 checks, 75 minutes at -j 14 | top-release-3 on top-eco-7 | f6bb2b8 |
 | `vds_top_a1` | A1 | **SIGNOFF PASS**, 31 checks, 115 minutes at -j 8 | top-a1-release-3 on the A1 top | e14410c |
 
-The tile's verdicts come from the last round's release runs: no input of
-the tile's sign-off (RTL, bench, configurations, limits, record, databases)
-has changed since. Their runs at this round's commit were stopped without a
-verdict after 2 hours 40 minutes, with no check failed (runs/closure_5.rst).
+After Release 1.0 the top gained a clock gate at the root of the core
+(attempt core-gate-2, runs/closure_7.rst). It stops `core_clk` for the whole
+core, the tiles included, while the block is idle. This changes the top's
+RTL (`vds_top`, `vds_quant`, `vds_cfg_cdc`) and the bench, so every level was
+signed off again with `signoff run --record` (not yet with `--release`). The
+commit column gives the commit at which each run started; no input of these
+runs has changed since. This commit's README and records are the only later
+changes:
 
-After Release 1.0 this round measured part of `make signoff` from an empty
-`build/` (run clean-1), made the first attempt at the top's idle power (a
-clock gate at the root of the core, attempt core-gate-1, kept as
-`runs/core_gate.patch` and not merged), and moved the A1 top's sign-off
-beside the A0 top's in `make signoff` (runs/closure_6.rst). No database or
-verdict of the release changed.
+| level | revision | verdict | run | commit |
+|---|---|---|---|---|
+| `vds_tile` | A0 | **SIGNOFF PASS**, 28 checks, 20 minutes at -j 4 | tile-signoff-7 on tile-eco-6 | 8500c1a |
+| `vds_tile_a1` | A1 | **SIGNOFF PASS**, 29 checks, 21 minutes at -j 4 | tile-a1-signoff-7 on the A1 tile | 8cc9201 |
+| `vds_top` | A0 | **SIGNOFF PASS**, 29 checks, 44 minutes at -j 8 | top-signoff-7b on core-gate-2c-eco2 | 2c1d058 |
+| `vds_top_a1` | A1 | not ended at landing; every check it had finished passed | top-a1-signoff-7 on the A1 top of core-gate-2c-eco2 | 2c1d058 |
 
-The layer XOR of A1 against A0 differs only on metal and via layers at both
-levels (11 layers each). One own check fails and stays open: the top's own
-cells idle at 32.51% of their full load against the 15% that the project
-holds each level to (the block as a whole idles at 5.86% and passes). The
-`make signoff` wall time from an empty `build/` is measured only in part
-(run clean-1).
+The tiles' databases are those of Release 1.0; their runs repeat because
+their benches include the top's RTL.
 
-The figures below come from one chain in the main build, at the flow of
-commit 95b45b1: the tile of run tile-route-5 with its ECO round tile-eco-6
-and its views, the top on those views (run top-route-12, floorplan to GDS,
-built by the flow of commit 3bf47c6, whose base stages are unchanged since)
-with its ECO round top-eco-7, the A1 ECO of the tile and the A1 top on them,
-the sign-off runs and the own checks on those databases. The commit column
-gives the commit at which a run of this round started, or for runs of
-earlier rounds, own checks and syntheses the commit that landed their
-record. Slack, power and IR drop rest on the
-typical-only SRAM view with a 10% derate and are estimates. The RTL is
-frozen at the manifest `signoff/rtl_freeze.sha256` (`make rtl-freeze`),
-unchanged since its freeze.
+Figures at this commit, where they differ from Release 1.0's below (the
+gated top of runs core-gate-2c and core-gate-2c-eco2, runs/closure_7.rst):
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| idle standard-cell power | at most 15% of full load | the top's own cells 3.71% (0.327 of 8.830 mW), tiles 3.16%, whole block 3.21% (2.95 of 92.04 mW), TT; Release 1.0: 32.51%, 3.13% and 5.86% | `make idle-power-top` on core-gate-2c-eco2 (idle-power-top-8; its analysis step rerun by hand after the check's change, runs/closure_7.rst) | 2c1d058, 9584d33 |
+| top setup WNS, SS, extracted | 0 | +36.1 ps (core-gate-2c route: +43.4 ps in the flow report) | core-gate-2c-eco2, sign-off slack (top-signoff-7b) | 2c1d058 |
+| top hold WNS | 0 | +2.2 ps (core-gate-2c-eco: +1.5 ps) | core-gate-2c-eco2, sign-off slack (top-signoff-7b) | 2c1d058 |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | 16 of 16 items pass (core-gate-2c-eco: 61.9 ps at TT on 2 pins) | core-gate-2c-eco2, sign-off clocks (top-signoff-7b) | 2c1d058 |
+| top clock tree | as few buffers as the balance needs | 552 delay buffers, 5,965 hold buffers after the tree and 319 at global routing, 57 in the ECO round; 63 clock gates (ICGx2 SLVT) and the core gate | core-gate-2c, core-gate-2c-eco2 | 2c1d058 |
+| SLVT share | at most 32% per level | top 0.7% (293 of 40,575 cells) | `make slvt-share-top` on core-gate-2c-eco2 | 2c1d058 |
+| top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,572.5 um2), every spare flop on a chain, farthest free spot 38.4 um from a spare gate | `make spare-check-top` on core-gate-2c-eco2 | 2c1d058 |
+| scan shift | every chain | top 17 of 17 chains, 5,715 of 5,715 top flops and every tile's | `make scan-sim-top` on core-gate-2c-eco2 | 2c1d058 |
+| flat timing across the hierarchy | setup and hold met | slow func passes: setup +2.0 ps (inside the tile), hold +10.6 ps; the fast func and both shift runs had not ended at landing | `make flat-timing` on core-gate-2c-eco2 | 2c1d058 |
+| input rate, points per cycle | at least 1.0 | 1.0000; short batches 0.4307 (0.4406 on Release 1.0, the wake of a sleeping core) | bench of the sign-off runs at this commit | 2c1d058 |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 17 minutes at `VDS_BENCH_JOBS=4`, beside a detailed route (ci-clone-2, commit 400b1a6); it took 34 to 66 minutes before | `.ci/run` | 400b1a6 |
+
+The rest of this section describes Release 1.0. Its figures come from one
+chain in the main build, at the flow of commit 95b45b1: the tile of run
+tile-route-5 with its ECO round tile-eco-6 and its views, the top on those
+views (run top-route-12, floorplan to GDS, built by the flow of commit
+3bf47c6, whose base stages are unchanged since) with its ECO round
+top-eco-7, the A1 ECO of the tile and the A1 top on them, the sign-off runs
+and the own checks on those databases. The commit column gives the commit at
+which a run started, or for own checks and syntheses the commit that landed
+their record. Slack, power and IR drop rest on the typical-only SRAM view
+with a 10% derate and are estimates. The RTL was frozen at the manifest
+`signoff/rtl_freeze.sha256` (`make rtl-freeze`), which the core gate's RTL
+rewrote.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -98,46 +118,50 @@ unchanged since its freeze.
 
 Closed for A0:
 
-- Both levels signed off: SIGNOFF PASS with `--release` at `vds_tile` and
-  `vds_top`.
-- Top hold (+6.7 ps at FF) and slew (none over) by the ECO round top-eco-7;
-  flat timing across the hierarchy, 4 of 4 runs.
-- Own checks at both levels: scan shift, four-state reset, SLVT share,
-  spares, clock tree, utilization and channels, feed points, flat timing;
-  idle power of the tile and of the whole block.
-- `.ci/run` from a fresh clone with an empty HOME: passes (66 minutes).
+- Release 1.0: SIGNOFF PASS with `--release` at `vds_tile` and `vds_top`.
+- At this commit, with the core gate: SIGNOFF PASS at `vds_tile`
+  (tile-signoff-7) and SIGNOFF PASS at `vds_top`
+  (top-signoff-7b on core-gate-2c-eco2), both with `--record`.
+- Top idle power of the top's own cells: 3.71% of full load with the core
+  clock gate (32.51% on Release 1.0), the tiles 3.16%, the whole block 3.21%.
+- Own checks at both levels on Release 1.0: scan shift, four-state reset,
+  SLVT share, spares, clock tree, utilization and channels, feed points,
+  flat timing; on the gated top: SLVT share, spares, clock tree, scan shift,
+  floorplan, feed points and idle power.
+- CI: `.ci/run` from a fresh clone with an empty HOME passes in 17 minutes
+  (ci-clone-2, commit 400b1a6), since a bench build now takes about a minute
+  instead of 25. It was not repeated on the landing commit.
 
 Closed for A1:
 
 - Insertion gating (0 spare gates, one pin moved) and the singleton filter
   (8 spare gates); XOR metal and via only at both levels.
-- SIGNOFF PASS with `--release` at `vds_tile_a1` and `vds_top_a1`. The A1
-  top's `frozen` check compares its database with the A0 top's routed DEF,
-  since the check refuses the byte-identical database as its own start.
+- Release 1.0: SIGNOFF PASS with `--release` at `vds_tile_a1` and
+  `vds_top_a1`. At this commit: SIGNOFF PASS at `vds_tile_a1`
+  (tile-a1-signoff-7).
 
 Open (in `signoff/pending` where a check judges it):
 
-- Top idle power of the top's own cells, A0 and A1 alike: 32.51% (2.80 of
-  8.62 mW). The trunk, delay and tree buffers that no clock gate stops burn
-  2.07 mW of it, and 1,154 top registers have no clock gate
-  (runs/closure_5.rst). Attempt core-gate-1 puts a clock gate at the root of
-  the core, ahead of the trunk. On a quick bench build every test passes on
-  it, a new sleep test among them, and at global routing the top idles at
-  4.11%, but its layout does not close yet: setup misses there by 293 ps at
-  the quantizer's gate enables (runs/closure_6.rst). It is kept as
-  `runs/core_gate.patch` and is not part of Release 1.0.
+- The A1 top's sign-off at this commit (top-a1-signoff-7) had not ended at
+  landing; every check it had finished passed.
+- Flat timing of the gated top: the slow functional run passes; the fast
+  functional and both shift runs had not ended at landing.
 - `make signoff` wall time from an empty `build/`: measured in part (run
-  clean-1: the tile to its views in 1 h 54 min, the top through its ECO
-  round in 2 h 22 min on a shared machine), not to the end; about 6 to 6.5
-  hours on its longest path, over the aim of about six.
+  clean-1, 4 h 52 min to the start of the top's sign-off on a shared
+  machine), not to the end. With this round's faster bench build the tile's
+  sign-off took 20 minutes instead of 65 to 178, so the whole run is
+  estimated near 5 hours; that estimate is from parts (runs/closure_7.rst).
+- None of this commit's sign-off runs used `--release`, so the core gate is
+  not part of a release yet.
 - The rebuilt tile of run clean-1 is not a byte copy of the release's tile:
   its placement and tree are, its detailed route is not (runs/closure_6.rst).
   The cause is not traced.
-- CI takes 34 to 66 minutes against the aim of about 20.
 - The A1 bench lets one quantizer mutant through that the A0 bench catches
-  (number 7, `vds_quant.v:227`; runs/closure_5.rst). The mutant check of the
-  A1 top still passes (26 of 30, bar 85%). The A1 bench needs a
-  configuration case whose voxels hold two points or more.
+  (number 7 of the Release 1.0 draw, `vds_quant.v:227`; runs/closure_5.rst).
+  Not worked on this round.
+- Scan links from the free clock into gated registers still take hold
+  buffers (up to 50 on one link); a lockup latch would remove them
+  (runs/closure_7.rst).
 
 ## Using it
 
