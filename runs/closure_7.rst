@@ -283,15 +283,17 @@ The top's sign-off on core-gate-2c-eco2 (top-signoff-7b, ``signoff run
 
 The A1 top is the final A0 top with the A1 tile's GDS (``make top-a1
 a1-xor-top``, 9 minutes). Its sign-off (top-a1-signoff-7) had passed every
-check it had finished, among them slack, clocks, lvs, ir and gatesim, when
-the round ended; see the README for its state at landing.
+check it had finished (27, among them slack, clocks, lvs, ir, gatesim,
+frozen and mutants) when it was stopped to end the round, in its drc check
+after 324 of 389 windows. It has no verdict.
 
 Own checks on core-gate-2c-eco2, all passing: SLVT share 0.7% (293 of 40,575
 cells), spare cells 1.17% with the farthest free spot 38.4 um from a spare
 gate, clock tree (every sink clocked and timed at both corners), scan shift
 through all 17 chains (5,715 top flops and every tile's), flat timing of the
-slow functional mode (setup +2.0 ps inside the tile, hold +10.6 ps). The
-other three flat-timing runs had not ended when the round ended.
+slow functional mode (setup +2.0 ps inside the tile, hold +10.6 ps), fast
+functional (hold +2.2 ps), fast shift (hold +14.8 ps) and slow shift (hold
++41.2 ps).
 
 Idle power of the gated top
 ---------------------------
@@ -328,9 +330,9 @@ Not done or not checked this round
 ----------------------------------
 
 * None of the new sign-off runs used ``--release``.
-* ``.ci/run`` from a fresh clone ran on commit 400b1a6, before the core gate
-  joined; the landing commit's function checks passed in the sign-off runs
-  above, but ``.ci/run`` itself was not repeated on it.
+* ``.ci/run`` from a fresh clone passed in 17 minutes on commit 5ffdefb as
+  well (ci-clone-3), beside the A1 top's sign-off; the record commit after it
+  changes only documents.
 * ``make signoff`` was not run from an empty ``build/``.
 * The A1 mutant survivor and the rebuilt tile's route (runs/closure_6.rst)
   were not worked on.

@@ -46,7 +46,7 @@ changes:
 | `vds_tile` | A0 | **SIGNOFF PASS**, 28 checks, 20 minutes at -j 4 | tile-signoff-7 on tile-eco-6 | 8500c1a |
 | `vds_tile_a1` | A1 | **SIGNOFF PASS**, 29 checks, 21 minutes at -j 4 | tile-a1-signoff-7 on the A1 tile | 8cc9201 |
 | `vds_top` | A0 | **SIGNOFF PASS**, 29 checks, 44 minutes at -j 8 | top-signoff-7b on core-gate-2c-eco2 | 2c1d058 |
-| `vds_top_a1` | A1 | not ended at landing; every check it had finished passed | top-a1-signoff-7 on the A1 top of core-gate-2c-eco2 | 2c1d058 |
+| `vds_top_a1` | A1 | stopped at landing in its drc check (324 of 389 windows run); the 27 checks it had finished passed, frozen (8 of 8) and mutants among them | top-a1-signoff-7 on the A1 top of core-gate-2c-eco2 | 2c1d058 |
 
 The tiles' databases are those of Release 1.0; their runs repeat because
 their benches include the top's RTL.
@@ -64,9 +64,9 @@ gated top of runs core-gate-2c and core-gate-2c-eco2, runs/closure_7.rst):
 | SLVT share | at most 32% per level | top 0.7% (293 of 40,575 cells) | `make slvt-share-top` on core-gate-2c-eco2 | 2c1d058 |
 | top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,572.5 um2), every spare flop on a chain, farthest free spot 38.4 um from a spare gate | `make spare-check-top` on core-gate-2c-eco2 | 2c1d058 |
 | scan shift | every chain | top 17 of 17 chains, 5,715 of 5,715 top flops and every tile's | `make scan-sim-top` on core-gate-2c-eco2 | 2c1d058 |
-| flat timing across the hierarchy | setup and hold met | slow func passes: setup +2.0 ps (inside the tile), hold +10.6 ps; the fast func and both shift runs had not ended at landing | `make flat-timing` on core-gate-2c-eco2 | 2c1d058 |
+| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +10.6 ps; fast func hold +2.2 ps; fast shift hold +14.8 ps; slow shift hold +41.2 ps | `make flat-timing` on core-gate-2c-eco2 | 2c1d058 |
 | input rate, points per cycle | at least 1.0 | 1.0000; short batches 0.4307 (0.4406 on Release 1.0, the wake of a sleeping core) | bench of the sign-off runs at this commit | 2c1d058 |
-| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 17 minutes at `VDS_BENCH_JOBS=4`, beside a detailed route (ci-clone-2, commit 400b1a6); it took 34 to 66 minutes before | `.ci/run` | 400b1a6 |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 17 minutes at `VDS_BENCH_JOBS=4`, beside other runs (ci-clone-2 on commit 400b1a6, ci-clone-3 on commit 5ffdefb); it took 34 to 66 minutes before | `.ci/run` | 400b1a6, 5ffdefb |
 
 The rest of this section describes Release 1.0. Its figures come from one
 chain in the main build, at the flow of commit 95b45b1: the tile of run
@@ -127,10 +127,10 @@ Closed for A0:
 - Own checks at both levels on Release 1.0: scan shift, four-state reset,
   SLVT share, spares, clock tree, utilization and channels, feed points,
   flat timing; on the gated top: SLVT share, spares, clock tree, scan shift,
-  floorplan, feed points and idle power.
+  floorplan, feed points, idle power and flat timing (4 of 4 runs).
 - CI: `.ci/run` from a fresh clone with an empty HOME passes in 17 minutes
-  (ci-clone-2, commit 400b1a6), since a bench build now takes about a minute
-  instead of 25. It was not repeated on the landing commit.
+  (ci-clone-2 on commit 400b1a6, ci-clone-3 on commit 5ffdefb), since a
+  bench build now takes about a minute instead of 25.
 
 Closed for A1:
 
@@ -142,10 +142,9 @@ Closed for A1:
 
 Open (in `signoff/pending` where a check judges it):
 
-- The A1 top's sign-off at this commit (top-a1-signoff-7) had not ended at
-  landing; every check it had finished passed.
-- Flat timing of the gated top: the slow functional run passes; the fast
-  functional and both shift runs had not ended at landing.
+- The A1 top's sign-off at this commit (top-a1-signoff-7) was stopped at
+  landing in its drc check; the 27 checks it had finished passed. It has no
+  verdict.
 - `make signoff` wall time from an empty `build/`: measured in part (run
   clean-1, 4 h 52 min to the start of the top's sign-off on a shared
   machine), not to the end. With this round's faster bench build the tile's
