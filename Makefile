@@ -32,9 +32,14 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 # The two levels' function checks run beside the tile flow. Every flow call
 # below runs make with -j1, since ORFS runs its do- steps in order only
 # without a job server.
+# The two levels' function checks and the tile flow run side by side, at six
+# threads for each level's checks and four for the flow, so that the three
+# keep within the machine's 15 cores.
+VDS_CI_BENCH_JOBS ?= 6
+
 ci:
 	$(MAKE) rtl-freeze rtl-freeze-test
-	$(MAKE) -j 3 ci-bench ci-flow
+	$(MAKE) -j 3 ci-bench ci-flow VDS_BENCH_JOBS=$(VDS_CI_BENCH_JOBS)
 
 ci-bench: $(addprefix bench-,$(LEVELS))
 

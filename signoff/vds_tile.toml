@@ -1,5 +1,8 @@
 include = "signoff/vds_tile.limits.toml"
 design = "designs/vds_tile.json"
+# The tile's function checks build and run the top's bench, in which the
+# tile stands eight times, so its tools get the top's time-outs.
+patience = 4
 
 # The routed tile is judged after its ECO round (variant eco, make
 # tile-eco), as the views take it; -D variant=base judges the tile as the

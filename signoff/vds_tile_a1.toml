@@ -1,5 +1,8 @@
 include = "signoff/vds_tile.limits.toml"
 design = "designs/vds_tile_a1.json"
+# The tile's function checks build and run the top's bench, in which the
+# tile stands eight times, so its tools get the top's time-outs.
+patience = 4
 
 # Revision A1 is a metal-only ECO on the routed A0 tile that the A0 views
 # and sign-off take (variant eco), built as the flow variant a1 by make
