@@ -1254,6 +1254,13 @@ module vds_tb;
     end
   endfunction
 
+  // every point twice, identical, then shuffled
+  function automatic void pair_points(ref vds_point_t points[$]); /* verilator no_inline_task */
+    int count = points.size();
+    for (int index = 0; index < count; index++) points.push_back(points[index]);
+    shuffle(points);
+  endfunction
+
   function automatic void queue_raw(int count); /* verilator no_inline_task */
     vds_point_t points[$];
     raw_points(count, 20 << 16, points);
@@ -1381,6 +1388,8 @@ module vds_tb;
 
     // scales whose bits repeat a 3-bit pattern give every radix-4 digit in every row of the multiplier,
     // and points spread evenly over the grid give fractions that any product error can move
+    // under A1 each point goes in twice, since the singleton filter drops the record of a voxel of one
+    // point and with it any error in that voxel or its mean
     for (int pattern = 1; pattern < 8; pattern++) begin
       vds_setting_t setting;
       logic [23:0] scale = '0;
@@ -1389,6 +1398,7 @@ module vds_tb;
       commit(setting, 1'b1);
       points.delete();
       grid_points(setting, 60, points);
+      if (revision_a1) pair_points(points);
       run_batch(points);
     end
     for (int trial = 0; trial < 3; trial++) begin
@@ -1399,6 +1409,7 @@ module vds_tb;
       commit(setting, 1'b1);
       points.delete();
       grid_points(setting, 60, points);
+      if (revision_a1) pair_points(points);
       run_batch(points);
     end
   endtask
