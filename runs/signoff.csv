@@ -60,16 +60,16 @@ vds_top_a1,bench_input_points_per_cycle,1
 vds_top_a1,bench_output_records_per_cycle,0.6222
 vds_top_a1,bench_short_batch_points_per_cycle,0.4406
 vds_top_a1,bench_surface_points_per_cycle,0.8598
-vds_top_a1,cell_area_um2,5619.31
+vds_top_a1,cell_area_um2,5637.69
 vds_top_a1,core_area_um2,189378
 vds_top_a1,die_area_um2,190339
-vds_top_a1,excepted_endpoints,3270
+vds_top_a1,excepted_endpoints,3288
 vds_top_a1,exceptions,20
-vds_top_a1,hold_slack_ns,0.006696
+vds_top_a1,hold_slack_ns,0.002238
 vds_top_a1,max_delays_ns,11.25
 vds_top_a1,period_ns,1.25
-vds_top_a1,power_mw,306.799
-vds_top_a1,setup_slack_ns,0.021461
-vds_top_a1,synth_cells,29998
-vds_top_a1,timed_endpoints,24166
-vds_top_a1,wire_length_um,469942
+vds_top_a1,power_mw,306.869
+vds_top_a1,setup_slack_ns,0.03607
+vds_top_a1,synth_cells,30180
+vds_top_a1,timed_endpoints,24206
+vds_top_a1,wire_length_um,474154
