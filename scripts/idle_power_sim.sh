@@ -82,7 +82,7 @@ PY
 rtl=$(sed -n 1p <<< "$sources")
 bench=$(sed -n 2p <<< "$sources")
 load_args=$(grep -E '\+test=workload( |$)' <<< "$sources" | head -1)
-idle_args=$(grep -E '\+test=idle([ ,]|$)' <<< "$sources" | head -1)
+idle_args=${VDS_POWER_IDLE_ARGS:-$(grep -E '\+test=idle([ ,]|$)' <<< "$sources" | head -1)}
 [ -n "$load_args" ] || fail "$design_json names no workload run"
 [ -n "$idle_args" ] || fail "$design_json names no idle run"
 
@@ -105,7 +105,7 @@ files+=("$root/tb/vds_power_top.sv" "${netlists[@]}" "$root/tb/vds_power_cells.v
 rm -rf "$out/obj"
 timeout 3600 verilator --binary --timing --trace-vcd --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/obj" -o vds_power --top-module vds_power_top \
-  $guards "$out/trace.vlt" "${files[@]}" > "$out/build.log" 2>&1 || fail "build, see $out/build.log"
+  $guards ${VDS_POWER_DEFINES:-} "$out/trace.vlt" "${files[@]}" > "$out/build.log" 2>&1 || fail "build, see $out/build.log"
 
 # activity runs, cut at the end of their window, and whole runs for the verdict
 period=$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")

@@ -7,6 +7,11 @@ module vds_power_top;
   int window_cycles = 4000;
   longint start_cycle;
 
+`ifdef VDS_CORE_GATE_OPEN
+  // the core gate held open, for the failing-input test of the idle-power check
+  initial force vds_tb.dut.core_gate_open = 1'b1;
+`endif
+
   initial begin
     if ($value$plusargs("activity=%s", activity_file)) begin
       if (!$value$plusargs("window=%s", window)) window = "load";

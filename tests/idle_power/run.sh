@@ -62,14 +62,28 @@ check partial "$run/load.vcd" "$out/partial.vcd" "$VDS_CHECK_ODB"
 expect partial FAIL "[0-9]+ of [0-9]+ pins annotated from .*partial.vcd in scope .*, below 99%" $?
 rm -f "$out/partial.vcd"
 
-# the root gate held open, simulated afresh
+# a load run whose clock never toggles
+clock_id=$(awk '/^ *\$enddefinitions/ { exit } $1 == "$var" && $5 == "clk" { print $4; exit }' "$run/load.vcd")
+if [ -z "$clock_id" ]; then
+  echo "FAIL stopped_clock: no clk in $run/load.vcd"
+  failed=1
+else
+  awk -v id="$clock_id" '$0 != "0" id && $0 != "1" id' "$run/load.vcd" > "$out/stopped.vcd"
+  check stopped_clock "$out/stopped.vcd" "$run/idle.vcd" "$VDS_CHECK_ODB"
+  expect stopped_clock FAIL "^idle-power FAIL: .*stopped.vcd: .*has no vcd transitions" $?
+  rm -f "$out/stopped.vcd"
+fi
+
+# the tile's root gate held open, simulated afresh with the core gate held
+# open too, since the core gate stops the tile's clock upstream. The idle run
+# goes without its sleep test, which fails by design with the core gate open.
 VDS_MUTATE_IN=$VDS_CHECK_ODB VDS_MUTATE_OUT=$out/open_gate.odb \
   openroad -no_init -threads 1 -exit "$here/mutate.tcl" > "$out/open_gate.mutate.log" 2>&1
 cp "${VDS_CHECK_ODB%.odb}.sdc" "$out/open_gate.sdc"
 if [ ! -f "$out/open_gate.odb" ] || ! grep -q "root gate enable tied high" "$out/open_gate.mutate.log"; then
   echo "FAIL open_gate: no changed copy, see $out/open_gate.mutate.log"
   failed=1
-elif ! bash "$root/scripts/idle_power_sim.sh" "$out/open_gate_sim" "$out/open_gate.odb" > "$out/open_gate_sim.log" 2>&1; then
+elif ! VDS_POWER_DEFINES=+define+VDS_CORE_GATE_OPEN VDS_POWER_IDLE_ARGS="+test=idle +seed=2" bash "$root/scripts/idle_power_sim.sh" "$out/open_gate_sim" "$out/open_gate.odb" > "$out/open_gate_sim.log" 2>&1; then
   echo "FAIL open_gate: simulation, see $out/open_gate_sim.log"
   failed=1
 else
