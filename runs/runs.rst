@@ -700,6 +700,116 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - 5,637.7
      - :doc:`closure_7`
+   * - ci-clone-4
+     - both
+     - ``.ci/run`` from a fresh clone of commit de72fbf with an empty HOME and 12 threads per level (as the failed landing CI): both levels' function checks passed, the tile's mutants in 198 s; no verdict, since the clone was removed while its floorplan tests ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - stress-1, stress-2
+     - vds_tile
+     - two more copies of the tile's function checks at 12 threads beside ci-clone-4: pass, mutants in 228 and 226 s, the same draw and verdicts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - ci-clone-5
+     - both
+     - ``.ci/run`` from a fresh clone of commit 2977c7e (6 threads per level, tile patience 4), empty HOME, lock beside: pass in 23 minutes beside top-a1-signoff-8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - mutants-a1top-8
+     - vds_top_a1
+     - function checks of the A1 top with the A1 config run's paired points: mutants 27 of 30 (was 26) and 17 of 20; the quantizer mutant 7 caught by ``test=config,seed=8,a1``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - top-a1-signoff-8
+     - vds_top_a1
+     - ``signoff run --record`` at -j 8 on the A1 top of core-gate-2c-eco2: SIGNOFF PASS, 30 checks, 62 minutes
+     - +36.1
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 5,637.7
+     - :doc:`closure_8`
+   * - idle-power-test-8, idle-power-test-9
+     - vds_tile
+     - failing-input test of the idle-power check: the open root gate case passed at 3.12% with the core gate stopping the tile's clock upstream (8); with the core gate held open too and the new stopped-clock case, 7 of 7 cases as expected (9)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - tile-release-3
+     - vds_tile
+     - ``signoff run --release`` at -j 4 on tile-eco-6: SIGNOFF PASS, 29 checks, 28 minutes (Release 1.1)
+     - +2.0
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 
+     - :doc:`closure_8`
+   * - tile-a1-release-3
+     - vds_tile_a1
+     - ``signoff run --release`` at -j 4 on the A1 tile: SIGNOFF PASS, 30 checks, 29 minutes (Release 1.1)
+     - +2.0
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 
+     - :doc:`closure_8`
+   * - top-release-4
+     - vds_top
+     - ``signoff run --release`` at -j 8 on core-gate-2c-eco2, started before tile-release-3 had written its report: SIGNOFF FAIL on levels (no tile run) and record (power 7.76 mW without the tiles, recorded 307.03)
+     - +36.1
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 5,637.7
+     - :doc:`closure_8`
+   * - top-release-5
+     - vds_top
+     - ``signoff run --release`` at -j 8 on core-gate-2c-eco2 after the tile's run: SIGNOFF PASS, 30 checks, 52 minutes (Release 1.1)
+     - +36.1
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 5,637.7
+     - :doc:`closure_8`
+   * - top-a1-release-4
+     - vds_top_a1
+     - ``signoff run --release`` at -j 8 on the A1 top of core-gate-2c-eco2: SIGNOFF PASS, 31 checks, 59 minutes, mutants 27 of 30 and 17 of 20 (Release 1.1)
+     - +36.1
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 5,637.7
+     - :doc:`closure_8`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

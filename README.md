@@ -1,4 +1,4 @@
-# Livenza-VDS: Release 1.0 and the core clock gate
+# Livenza-VDS: Release 1.1
 
 Livenza-VDS is the octree voxel downsampler of a lidar mapping SoC. Points
 arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels
@@ -21,54 +21,52 @@ core-gate-2c-eco2, with the core gate at the clk port on the west edge:
 
 ## Status
 
-Release 1.0 (commit fd6795c) is the signed-off hand-off: both levels of both
-revisions give SIGNOFF PASS with `signoff run --release`, the sign-off
-command of this project:
+Release 1.1 is the signed-off hand-off: both levels of both revisions give
+SIGNOFF PASS with `signoff run --release`, the sign-off command of this
+project. It is Release 1.0 (commit fd6795c) with a clock gate at the root of
+the core (attempt core-gate-2, runs/closure_7.rst), which stops `core_clk`
+for the whole core, the tiles included, while the block is idle. The top's
+RTL (`vds_top`, `vds_quant`, `vds_cfg_cdc`), its layout (run
+core-gate-2c-eco2) and the bench changed. The tiles' databases are those of
+Release 1.0, and their runs repeat because their benches include the top's
+RTL (runs/closure_8.rst):
 
 | level | revision | verdict | run | commit |
 |---|---|---|---|---|
-| `vds_tile` | A0 | **SIGNOFF PASS**, 29 checks, 65 minutes at -j 4 | tile-release-1 on tile-eco-6 (runs/closure_3.rst) | 68d8e68 |
-| `vds_tile_a1` | A1 | **SIGNOFF PASS**, 30 checks, 64 minutes at -j 4 | tile-a1-release-1 on the A1 tile (runs/closure_3.rst) | 68d8e68 |
-| `vds_top` | A0 | **SIGNOFF PASS**, 30 checks, 75 minutes at -j 14 | top-release-3 on top-eco-7 | f6bb2b8 |
-| `vds_top_a1` | A1 | **SIGNOFF PASS**, 31 checks, 115 minutes at -j 8 | top-a1-release-3 on the A1 top | e14410c |
+| `vds_tile` | A0 | **SIGNOFF PASS** with `--release`, 29 checks, 28 minutes at -j 4 | tile-release-3 on tile-eco-6 | 3930e2f |
+| `vds_tile_a1` | A1 | **SIGNOFF PASS** with `--release`, 30 checks, 29 minutes at -j 4 | tile-a1-release-3 on the A1 tile | 3930e2f |
+| `vds_top` | A0 | **SIGNOFF PASS** with `--release`, 30 checks, 52 minutes at -j 8 | top-release-5 on core-gate-2c-eco2 | a311bf2 |
+| `vds_top_a1` | A1 | **SIGNOFF PASS** with `--release`, 31 checks, 59 minutes at -j 8 | top-a1-release-4 on the A1 top of core-gate-2c-eco2 | a311bf2 |
 
-After Release 1.0 the top gained a clock gate at the root of the core
-(attempt core-gate-2, runs/closure_7.rst). It stops `core_clk` for the whole
-core, the tiles included, while the block is idle. This changes the top's
-RTL (`vds_top`, `vds_quant`, `vds_cfg_cdc`) and the bench, so every level was
-signed off again with `signoff run --record` (not yet with `--release`). The
-commit column gives the commit at which each run started; no input of these
-runs has changed since. This commit's README and records are the only later
-changes:
+The commit column gives the commit at which each run started. Commit a311bf2
+differs from 3930e2f only in the A1 top's rows of `runs/signoff.csv`, which
+the tiles' runs do not read. The commits after a311bf2 change the
+idle-power check's test, its simulation script's test settings, the records
+and this README, which no sign-off run reads.
 
-| level | revision | verdict | run | commit |
-|---|---|---|---|---|
-| `vds_tile` | A0 | **SIGNOFF PASS**, 28 checks, 20 minutes at -j 4 | tile-signoff-7 on tile-eco-6 | 8500c1a |
-| `vds_tile_a1` | A1 | **SIGNOFF PASS**, 29 checks, 21 minutes at -j 4 | tile-a1-signoff-7 on the A1 tile | 8cc9201 |
-| `vds_top` | A0 | **SIGNOFF PASS**, 29 checks, 44 minutes at -j 8 | top-signoff-7b on core-gate-2c-eco2 | 2c1d058 |
-| `vds_top_a1` | A1 | stopped at landing in its drc check (324 of 389 windows run); the 27 checks it had finished passed, frozen (8 of 8) and mutants among them | top-a1-signoff-7 on the A1 top of core-gate-2c-eco2 | 2c1d058 |
-
-The tiles' databases are those of Release 1.0; their runs repeat because
-their benches include the top's RTL.
-
-Figures at this commit, where they differ from Release 1.0's below (the
-gated top of runs core-gate-2c and core-gate-2c-eco2, runs/closure_7.rst):
+Figures of Release 1.1, where they differ from Release 1.0's below (the
+gated top of runs core-gate-2c and core-gate-2c-eco2, runs/closure_7.rst and
+runs/closure_8.rst). Slack, power and IR drop rest on the typical-only SRAM
+view with a 10% derate and are estimates:
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | idle standard-cell power | at most 15% of full load | the top's own cells 3.71% (0.327 of 8.830 mW), tiles 3.16%, whole block 3.21% (2.95 of 92.04 mW), TT; Release 1.0: 32.51%, 3.13% and 5.86% | `make idle-power-top` on core-gate-2c-eco2 (idle-power-top-8; its analysis step rerun by hand after the check's change, runs/closure_7.rst) | 2c1d058, 9584d33 |
-| top setup WNS, SS, extracted | 0 | +36.1 ps (core-gate-2c route: +43.4 ps in the flow report) | core-gate-2c-eco2, sign-off slack (top-signoff-7b) | 2c1d058 |
-| top hold WNS | 0 | +2.2 ps (core-gate-2c-eco: +1.5 ps) | core-gate-2c-eco2, sign-off slack (top-signoff-7b) | 2c1d058 |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | 16 of 16 items pass (core-gate-2c-eco: 61.9 ps at TT on 2 pins) | core-gate-2c-eco2, sign-off clocks (top-signoff-7b) | 2c1d058 |
+| top setup WNS, SS, extracted | 0 | +36.1 ps (core-gate-2c route: +43.4 ps in the flow report) | core-gate-2c-eco2, sign-off slack (top-release-5) | a311bf2 |
+| top hold WNS | 0 | +2.2 ps at FF, +12.7 ps at TT, +10.6 ps at SS (core-gate-2c-eco: +1.5 ps) | core-gate-2c-eco2, sign-off slack (top-release-5) | a311bf2 |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 53.9 ps at SS, 16 of 16 items pass (core-gate-2c-eco: 61.9 ps of clock slew at TT on 2 pins) | core-gate-2c-eco2, sign-off clocks (top-release-5) | a311bf2 |
+| static IR drop per rail | top 2.0% | VDD 1.33%, VSS 1.54% at the feed points, on 307 mW with each tile at the 37.41 mW of its own run | sign-off ir (top-release-5) | a311bf2 |
+| top function checks | mutants 26 of 30 and 14 of 20 | A0 27 of 30 and 17 of 20; A1 27 of 30 and 17 of 20 (26 of 30 before the A1 config run sent each point twice, runs/closure_8.rst); coverage 100% of lines, 99.8% of branches | sign-off mutants and coverage (top-release-5, top-a1-release-4) | a311bf2 |
 | top clock tree | as few buffers as the balance needs | 552 delay buffers, 5,965 hold buffers after the tree and 319 at global routing, 57 in the ECO round; 63 clock gates (ICGx2 SLVT) and the core gate | core-gate-2c, core-gate-2c-eco2 | 2c1d058 |
 | SLVT share | at most 32% per level | top 0.7% (293 of 40,575 cells) | `make slvt-share-top` on core-gate-2c-eco2 | 2c1d058 |
 | top spare cells | 1% of cell area, flops on chains, spread | 1.17% (65.2 of 5,572.5 um2), every spare flop on a chain, farthest free spot 38.4 um from a spare gate | `make spare-check-top` on core-gate-2c-eco2 | 2c1d058 |
 | scan shift | every chain | top 17 of 17 chains, 5,715 of 5,715 top flops and every tile's | `make scan-sim-top` on core-gate-2c-eco2 | 2c1d058 |
 | flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +10.6 ps; fast func hold +2.2 ps; fast shift hold +14.8 ps; slow shift hold +41.2 ps | `make flat-timing` on core-gate-2c-eco2 | 2c1d058 |
-| input rate, points per cycle | at least 1.0 | 1.0000; short batches 0.4307 (0.4406 on Release 1.0, the wake of a sleeping core) | bench of the sign-off runs at this commit | 2c1d058 |
-| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 17 minutes at `VDS_BENCH_JOBS=4`, beside other runs (ci-clone-2 on commit 400b1a6, ci-clone-3 on commit 5ffdefb); it took 34 to 66 minutes before | `.ci/run` | 400b1a6, 5ffdefb |
+| input rate, points per cycle | at least 1.0 | 1.0000; short batches 0.4307 (0.4406 on Release 1.0, the wake of a sleeping core) | bench of top-release-5 | a311bf2 |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 23 minutes with each level's function checks at 6 threads, beside a sign-off run (ci-clone-5). The landing CI of commit de72fbf failed the tile's mutants check for a cause not known (runs/closure_8.rst) | `.ci/run` | 2977c7e |
 
-The rest of this section describes Release 1.0. Its figures come from one
+The rest of this section describes Release 1.0, whose figures Release 1.1
+keeps where the table above does not replace them. They come from one
 chain in the main build, at the flow of commit 95b45b1: the tile of run
 tile-route-5 with its ECO round tile-eco-6 and its views, the top on those
 views (run top-route-12, floorplan to GDS, built by the flow of commit
@@ -118,49 +116,46 @@ rewrote.
 
 Closed for A0:
 
-- Release 1.0: SIGNOFF PASS with `--release` at `vds_tile` and `vds_top`.
-- At this commit, with the core gate: SIGNOFF PASS at `vds_tile`
-  (tile-signoff-7) and SIGNOFF PASS at `vds_top`
-  (top-signoff-7b on core-gate-2c-eco2), both with `--record`.
+- Release 1.1: SIGNOFF PASS with `--release` at `vds_tile` (tile-release-3)
+  and `vds_top` (top-release-5, the gated top of core-gate-2c-eco2).
 - Top idle power of the top's own cells: 3.71% of full load with the core
   clock gate (32.51% on Release 1.0), the tiles 3.16%, the whole block 3.21%.
 - Own checks at both levels on Release 1.0: scan shift, four-state reset,
   SLVT share, spares, clock tree, utilization and channels, feed points,
   flat timing; on the gated top: SLVT share, spares, clock tree, scan shift,
-  floorplan, feed points, idle power and flat timing (4 of 4 runs).
-- CI: `.ci/run` from a fresh clone with an empty HOME passes in 17 minutes
-  (ci-clone-2 on commit 400b1a6, ci-clone-3 on commit 5ffdefb), since a
-  bench build now takes about a minute instead of 25.
+  floorplan, feed points, idle power and flat timing (4 of 4 runs). The
+  idle-power check's test now also covers a load run whose clock never
+  toggles (7 of 7 cases, idle-power-test-9).
+- CI: `.ci/run` from a fresh clone with an empty HOME passes in about 20
+  minutes, and a failed run now ends with the failed checks' items.
 
 Closed for A1:
 
 - Insertion gating (0 spare gates, one pin moved) and the singleton filter
   (8 spare gates); XOR metal and via only at both levels.
-- Release 1.0: SIGNOFF PASS with `--release` at `vds_tile_a1` and
-  `vds_top_a1`. At this commit: SIGNOFF PASS at `vds_tile_a1`
-  (tile-a1-signoff-7).
+- Release 1.1: SIGNOFF PASS with `--release` at `vds_tile_a1`
+  (tile-a1-release-3) and `vds_top_a1` (top-a1-release-4).
+- The A1 bench catches the quantizer mutant that only the A0 bench caught
+  (mutant 7, `vds_quant.v:232`), since its config run sends each point of
+  its grid batches twice.
 
-Open (in `signoff/pending` where a check judges it):
+Open (in `signoff/pending` where a check judges it; the list is empty):
 
-- The A1 top's sign-off at this commit (top-a1-signoff-7) was stopped at
-  landing in its drc check; the 27 checks it had finished passed. It has no
-  verdict.
 - `make signoff` wall time from an empty `build/`: measured in part (run
   clean-1, 4 h 52 min to the start of the top's sign-off on a shared
-  machine), not to the end. With this round's faster bench build the tile's
-  sign-off took 20 minutes instead of 65 to 178, so the whole run is
-  estimated near 5 hours; that estimate is from parts (runs/closure_7.rst).
-- None of this commit's sign-off runs used `--release`, so the core gate is
-  not part of a release yet.
+  machine), not to the end. From parts, the whole run is estimated near
+  5 h 30 min on an idle machine, most of it in the two detailed routes and
+  the two ECO rounds (runs/closure_8.rst).
+- The landing CI of commit de72fbf failed the tile's mutants check, and the
+  same commit passed here in every run; the cause is not known
+  (runs/closure_8.rst).
 - The rebuilt tile of run clean-1 is not a byte copy of the release's tile:
   its placement and tree are, its detailed route is not (runs/closure_6.rst).
-  The cause is not traced.
-- The A1 bench lets one quantizer mutant through that the A0 bench catches
-  (number 7 of the Release 1.0 draw, `vds_quant.v:227`; runs/closure_5.rst).
-  Not worked on this round.
+  The cause is not traced, and that build no longer exists.
 - Scan links from the free clock into gated registers still take hold
   buffers (up to 50 on one link); a lockup latch would remove them
   (runs/closure_7.rst).
+- The A1 short-batch rate (0.4406, against 0.4307 for A0) is not traced.
 
 ## Using it
 
