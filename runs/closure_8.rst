@@ -58,6 +58,13 @@ lock beside it, beside the A1 top's sign-off at 8 threads and a bench run at
     PASS  mutants      2 of 2 items passed, 1022 s
     CI wall time: 23 min
 
+It passed again on commit 74a5f16, this round's last change to anything CI
+runs, with the machine otherwise free (ci-clone-6)::
+
+    PASS  mutants      2 of 2 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 804 s
+    CI wall time: 23 min
+
 The A1 quantizer mutant
 -----------------------
 
@@ -162,20 +169,20 @@ runs started at commit 3930e2f, the tops' at a311bf2, which adds only the A1
 top's rows of ``runs/signoff.csv``. Every run's record check compared its
 figures with ``runs/signoff.csv`` and found them within 2%.
 
-==============  ==================  =========  ============  ===========================
-level           run                 checks     wall time     figures
-==============  ==================  =========  ============  ===========================
-``vds_tile``    tile-release-3      29 pass    28 min, -j 4  setup +2.0 ps, hold +5.6 ps,
-                                                             mutants 29 of 30 and 19 of 20
-``vds_tile_a1`` tile-a1-release-3   30 pass    29 min, -j 4  as A0, frozen against the
-                                                             A0 tile
-``vds_top``     top-release-5       30 pass    52 min, -j 8  setup +36.1 ps, hold +2.2 ps,
-                                                             power 307 mW, IR drop VDD
-                                                             1.33% and VSS 1.54%, mutants
-                                                             27 of 30 and 17 of 20
-``vds_top_a1``  top-a1-release-4    31 pass    59 min, -j 8  as A0, power 306.7 mW,
-                                                             mutants 27 of 30 and 17 of 20
-==============  ==================  =========  ============  ===========================
+================  ==================  ========  ============  ==============================
+level             run                 checks    wall time     figures
+================  ==================  ========  ============  ==============================
+``vds_tile``      tile-release-3      29 pass   28 min, -j 4  setup +2.0 ps, hold +5.6 ps,
+                                                              mutants 29 of 30 and 19 of 20
+``vds_tile_a1``   tile-a1-release-3   30 pass   29 min, -j 4  as A0, frozen against the
+                                                              A0 tile
+``vds_top``       top-release-5       30 pass   52 min, -j 8  setup +36.1 ps, hold +2.2 ps,
+                                                              power 307 mW, IR drop VDD
+                                                              1.33% and VSS 1.54%, mutants
+                                                              27 of 30 and 17 of 20
+``vds_top_a1``    top-a1-release-4    31 pass   59 min, -j 8  as A0, power 306.7 mW,
+                                                              mutants 27 of 30 and 17 of 20
+================  ==================  ========  ============  ==============================
 
 ::
 
@@ -240,6 +247,26 @@ and of tile-release-3 (``vds_tile``)::
 
 The A1 levels give the same paths and figures as A0.
 
+
+Idle power of the A1 top
+------------------------
+
+Idle power of the gated top had been measured on A0 only. The same
+simulation and analysis were run on the A1 top of core-gate-2c-eco2 with the
+A1 tile's database and the A1 bench (``design_a1.json``,
+``designs/vds_tile_a1.json``), at commit 74a5f16 (idle-power-top-a1-1)::
+
+    idle-power top level PASS: vds_top over 1 scopes: idle 0.3273 mW, full load 8.7268 mW, ratio 3.75%, limit 15%
+    idle-power tile level PASS: vds_tile over 8 scopes: idle 2.6348 mW, full load 83.9717 mW, ratio 3.14%, limit 15%
+    idle-power PASS: vds_top (top cells and eight tiles) standard cells, corner TT (0.70 V, 25 C): idle 2.9621 mW, full load 92.6985 mW, ratio 3.20%, limit 15%
+
+==========================  ========================  ========================
+idle, TT, gate level        A0, idle-power-top-8      A1, idle-power-top-a1-1
+==========================  ========================  ========================
+top's own cells             3.71% (0.33 mW)           3.75% (0.33 mW)
+eight tiles                 3.16%                     3.14%
+whole block                 3.21% (2.95 mW)           3.20% (2.96 mW)
+==========================  ========================  ========================
 
 make signoff wall time
 ----------------------

@@ -810,6 +810,26 @@ slack here is an estimate. Overflow is the global router's final figure.
      - 0
      - 5,637.7
      - :doc:`closure_8`
+   * - ci-clone-6
+     - both
+     - ``.ci/run`` from a fresh clone of commit 74a5f16, empty HOME, lock beside: pass in 23 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
+   * - idle-power-top-a1-1
+     - vds_top_a1
+     - idle power of the A1 top of core-gate-2c-eco2 on the A1 bench: the top's own cells 3.75%, tiles 3.14%, block 3.20% (limit 15%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_8`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

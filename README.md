@@ -41,8 +41,9 @@ RTL (runs/closure_8.rst):
 The commit column gives the commit at which each run started. Commit a311bf2
 differs from 3930e2f only in the A1 top's rows of `runs/signoff.csv`, which
 the tiles' runs do not read. The commits after a311bf2 change the
-idle-power check's test, its simulation script's test settings, the records
-and this README, which no sign-off run reads.
+idle-power check's test with two test settings of its simulation script and
+power bench, the records and this README, none of which a sign-off run
+reads.
 
 Figures of Release 1.1, where they differ from Release 1.0's below (the
 gated top of runs core-gate-2c and core-gate-2c-eco2, runs/closure_7.rst and
@@ -52,9 +53,10 @@ view with a 10% derate and are estimates:
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | idle standard-cell power | at most 15% of full load | the top's own cells 3.71% (0.327 of 8.830 mW), tiles 3.16%, whole block 3.21% (2.95 of 92.04 mW), TT; Release 1.0: 32.51%, 3.13% and 5.86% | `make idle-power-top` on core-gate-2c-eco2 (idle-power-top-8; its analysis step rerun by hand after the check's change, runs/closure_7.rst) | 2c1d058, 9584d33 |
+| idle standard-cell power, A1 | at most 15% of full load | the top's own cells 3.75% (0.327 of 8.727 mW), tiles 3.14%, whole block 3.20% (2.96 of 92.70 mW), TT | `scripts/idle_power_sim.sh` and `scripts/idle_power.sh` with `design_a1.json` on the A1 top of core-gate-2c-eco2 (idle-power-top-a1-1, runs/closure_8.rst) | 74a5f16 |
 | top setup WNS, SS, extracted | 0 | +36.1 ps (core-gate-2c route: +43.4 ps in the flow report) | core-gate-2c-eco2, sign-off slack (top-release-5) | a311bf2 |
 | top hold WNS | 0 | +2.2 ps at FF, +12.7 ps at TT, +10.6 ps at SS (core-gate-2c-eco: +1.5 ps) | core-gate-2c-eco2, sign-off slack (top-release-5) | a311bf2 |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 53.9 ps at SS, 16 of 16 items pass (core-gate-2c-eco: 61.9 ps of clock slew at TT on 2 pins) | core-gate-2c-eco2, sign-off clocks (top-release-5) | a311bf2 |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 53.9 ps at SS, clock slew 56.8 ps at TT, 16 of 16 items pass (core-gate-2c-eco: 61.9 ps of clock slew at TT on 2 pins) | core-gate-2c-eco2, sign-off clocks (top-release-5) | a311bf2 |
 | static IR drop per rail | top 2.0% | VDD 1.33%, VSS 1.54% at the feed points, on 307 mW with each tile at the 37.41 mW of its own run | sign-off ir (top-release-5) | a311bf2 |
 | top function checks | mutants 26 of 30 and 14 of 20 | A0 27 of 30 and 17 of 20; A1 27 of 30 and 17 of 20 (26 of 30 before the A1 config run sent each point twice, runs/closure_8.rst); coverage 100% of lines, 99.8% of branches | sign-off mutants and coverage (top-release-5, top-a1-release-4) | a311bf2 |
 | top clock tree | as few buffers as the balance needs | 552 delay buffers, 5,965 hold buffers after the tree and 319 at global routing, 57 in the ECO round; 63 clock gates (ICGx2 SLVT) and the core gate | core-gate-2c, core-gate-2c-eco2 | 2c1d058 |
@@ -63,7 +65,7 @@ view with a 10% derate and are estimates:
 | scan shift | every chain | top 17 of 17 chains, 5,715 of 5,715 top flops and every tile's | `make scan-sim-top` on core-gate-2c-eco2 | 2c1d058 |
 | flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass: slow func setup +2.0 ps (inside the tile), hold +10.6 ps; fast func hold +2.2 ps; fast shift hold +14.8 ps; slow shift hold +41.2 ps | `make flat-timing` on core-gate-2c-eco2 | 2c1d058 |
 | input rate, points per cycle | at least 1.0 | 1.0000; short batches 0.4307 (0.4406 on Release 1.0, the wake of a sleeping core) | bench of top-release-5 | a311bf2 |
-| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 23 minutes with each level's function checks at 6 threads, beside a sign-off run (ci-clone-5). The landing CI of commit de72fbf failed the tile's mutants check for a cause not known (runs/closure_8.rst) | `.ci/run` | 2977c7e |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: passes in 23 minutes with each level's function checks at 6 threads, beside a sign-off run (ci-clone-5 on commit 2977c7e), and in 23 minutes on commit 74a5f16 (ci-clone-6). The landing CI of commit de72fbf failed the tile's mutants check for a cause not known (runs/closure_8.rst) | `.ci/run` | 2977c7e, 74a5f16 |
 
 The rest of this section describes Release 1.0, whose figures Release 1.1
 keeps where the table above does not replace them. They come from one
@@ -133,6 +135,8 @@ Closed for A1:
 
 - Insertion gating (0 spare gates, one pin moved) and the singleton filter
   (8 spare gates); XOR metal and via only at both levels.
+- Idle power with the core gate: the top's own cells 3.75%, the tiles 3.14%,
+  the whole block 3.20% (idle-power-top-a1-1).
 - Release 1.1: SIGNOFF PASS with `--release` at `vds_tile_a1`
   (tile-a1-release-3) and `vds_top_a1` (top-a1-release-4).
 - The A1 bench catches the quantizer mutant that only the A0 bench caught
