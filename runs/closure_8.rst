@@ -293,8 +293,8 @@ top's own checks, in order           about 75 min  clean-1 and runs/closure_7.rs
 
 The whole run comes to about 1 h 54 min + 2 h 22 min + 75 min, near 5 h 30
 min on an otherwise idle machine, and more where ``make signoff`` gives the
-sign-off runs 4 threads instead of 8. A session that starts it at once can
-just hold it within six hours. Most of the time is in the two detailed
+sign-off runs 4 threads instead of 8. That fits within six hours,
+with little to spare. Most of the time is in the two detailed
 routes and the two ECO rounds, which run at 8 threads each in a fixed order
 so that their results repeat. This is an estimate from parts, not a
 measurement.
