@@ -247,6 +247,11 @@ and of tile-release-3 (``vds_tile``)::
 
 The A1 levels give the same paths and figures as A0.
 
+``make handoff`` then gathered the views of both revisions from these runs::
+
+    handoff: 56 views in .../build/handoff/a0, 10 of them the files that sign-off judged; vds_tile SIGNOFF PASS, vds_top SIGNOFF PASS
+    handoff: 54 views in .../build/handoff/a1, 11 of them the files that sign-off judged; vds_tile_a1 SIGNOFF PASS, vds_top_a1 SIGNOFF PASS
+
 
 Idle power of the A1 top
 ------------------------
