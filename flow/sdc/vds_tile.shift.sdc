@@ -24,9 +24,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memories have only a typical view, so they take twice the derate
+# The memories have only a typical view (218 ps read, 50 ps setup). Early,
+# they take twice the cells' derate. Late, read and checks are scaled to the
+# slow-corner figures of the design review (DR9: 315 ps read, 72 ps setup),
+# so the memory arcs and their setup checks are timed at those figures. The
+# late derate is set at every corner: it lengthens only the memories' late
+# arcs and their setup checks, which bind at the slow corner alone.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.445 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.445 -cell_check [get_lib_cells */fakeram_256x*]
 
 # tester and spine budget, 40% of the shift period on each side
 source /opt/signoff/sdc.tcl
