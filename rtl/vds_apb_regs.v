@@ -21,8 +21,8 @@ module vds_apb_regs (
   input  wire [15:0]  snap_seq,
   input  wire [31:0]  snap_accepted,
   input  wire [31:0]  snap_grid,
-  input  wire [18:0]  snap_pool,
-  input  wire [18:0]  snap_sat,
+  input  wire [31:0]  snap_pool,
+  input  wire [31:0]  snap_sat,
   input  wire [31:0]  snap_emitted,
   input  wire [2:0]   snap_flags
 );
@@ -54,15 +54,16 @@ module vds_apb_regs (
   reg [15:0] batch_seq;
   reg [31:0] accepted;
   reg [31:0] drop_grid;
-  reg [18:0] drop_pool;
-  reg [18:0] drop_sat;
+  reg [31:0] drop_pool;
+  reg [31:0] drop_sat;
   reg [31:0] emitted;
   reg [31:0] read_data;
 
   // bus phases
   wire [9:0] word = paddr[11:2];
   wire setup = psel & !penable;
-  wire write = psel & penable & pwrite;
+  wire waiting = psel & penable & !pready;
+  wire write = psel & penable & pwrite & pready;
   wire listed = word <= REG_ID;
   wire core_side = word >= REG_BATCH_SEQ && word <= REG_EMITTED;
   wire access_error = !listed | (!pwrite & core_side & core_reset);
@@ -113,8 +114,8 @@ module vds_apb_regs (
       batch_seq <= 16'd0;
       accepted <= 32'd0;
       drop_grid <= 32'd0;
-      drop_pool <= 19'd0;
-      drop_sat <= 19'd0;
+      drop_pool <= 32'd0;
+      drop_sat <= 32'd0;
       emitted <= 32'd0;
     end else if (snap_take) begin
       batch_seq <= snap_seq;
@@ -139,19 +140,22 @@ module vds_apb_regs (
       REG_BATCH_SEQ:  read_data = {16'd0, batch_seq};
       REG_ACCEPTED:   read_data = accepted;
       REG_DROP_GRID:  read_data = drop_grid;
-      REG_DROP_POOL:  read_data = {13'd0, drop_pool};
-      REG_DROP_SAT:   read_data = {13'd0, drop_sat};
+      REG_DROP_POOL:  read_data = drop_pool;
+      REG_DROP_SAT:   read_data = drop_sat;
       REG_EMITTED:    read_data = emitted;
       REG_ID:         read_data = BLOCK_ID;
       default:        read_data = 32'd0;
     endcase
   end
 
-  // the response is prepared in the setup cycle, so the access cycle has no wait state.
-  // it has no reset because a setup cycle can end on the last edge of the apb reset.
+  // The response is prepared in the setup cycle and held through a wait
+  // state, which an access set up just after the apb reset can take. It has
+  // no reset because a setup cycle can end on the last edge of that reset.
   always @(posedge pclk) begin
-    prdata <= (setup & !pwrite) ? read_data : 32'd0;
-    pslverr <= setup & access_error;
+    if (!waiting) begin
+      prdata <= (setup & !pwrite) ? read_data : 32'd0;
+      pslverr <= setup & access_error;
+    end
   end
 
 endmodule

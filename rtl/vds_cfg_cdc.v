@@ -10,8 +10,8 @@ module vds_cfg_cdc (
   output wire [15:0]  snap_seq,
   output wire [31:0]  snap_accepted,
   output wire [31:0]  snap_grid,
-  output wire [18:0]  snap_pool,
-  output wire [18:0]  snap_sat,
+  output wire [31:0]  snap_pool,
+  output wire [31:0]  snap_sat,
   output wire [31:0]  snap_emitted,
   output wire [2:0]   snap_flags,
   input  wire         clk,
@@ -24,8 +24,8 @@ module vds_cfg_cdc (
   input  wire [15:0]  batch_seq,
   input  wire [31:0]  batch_accepted,
   input  wire [31:0]  batch_grid,
-  input  wire [18:0]  batch_pool,
-  input  wire [18:0]  batch_sat,
+  input  wire [31:0]  batch_pool,
+  input  wire [31:0]  batch_sat,
   input  wire [31:0]  batch_emitted,
   output reg          busy
 );
@@ -49,10 +49,10 @@ module vds_cfg_cdc (
   reg          cfg_ack;
   reg          reload_req;
   reg          reload_done;
-  reg  [149:0] snap_staged;
+  reg  [175:0] snap_staged;
   reg  [2:0]   flags_staged;
   reg          snap_pending;
-  reg  [152:0] snap_held;
+  reg  [178:0] snap_held;
   reg          snap_req;
   reg          core_reset_flag;
   reg          core_ready_flag;
@@ -139,10 +139,10 @@ module vds_cfg_cdc (
   assign snap_seq = snap_held[15:0];
   assign snap_accepted = snap_held[47:16];
   assign snap_grid = snap_held[79:48];
-  assign snap_pool = snap_held[98:80];
-  assign snap_sat = snap_held[117:99];
-  assign snap_emitted = snap_held[149:118];
-  assign snap_flags = snap_held[152:150];
+  assign snap_pool = snap_held[111:80];
+  assign snap_sat = snap_held[143:112];
+  assign snap_emitted = snap_held[175:144];
+  assign snap_flags = snap_held[178:176];
 
   // configuration, core side
   wire cfg_take = cfg_req_sync & !cfg_ack;

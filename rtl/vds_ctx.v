@@ -41,8 +41,8 @@ module vds_ctx #(
   input  wire                  sat_event,
   output reg                   pool_pulse,
   output reg                   sat_pulse,
-  output wire [15:0]           pool_drops,
-  output wire [15:0]           sat_drops,
+  output wire [31:0]           pool_drops,
+  output wire [31:0]           sat_drops,
 
   output wire                  context_busy,
   output wire                  batch_open
@@ -217,10 +217,10 @@ module vds_ctx #(
   end
 
   // drop counts
-  reg [15:0] pool_live_q;
-  reg [15:0] sat_live_q;
-  reg [15:0] pool_batch_q;
-  reg [15:0] sat_batch_q;
+  reg [31:0] pool_live_q;
+  reg [31:0] sat_live_q;
+  reg [31:0] pool_batch_q;
+  reg [31:0] sat_batch_q;
 
   assign pool_drops = pool_batch_q;
   assign sat_drops  = sat_batch_q;
@@ -235,26 +235,27 @@ module vds_ctx #(
     end
   end
 
-  // the batch totals are taken when the walk starts and held until the next
+  // The batch totals are taken when the walk starts and held until the next
   // walk starts, which waits until the out queue has taken the end beat
-  // and for the last registered pulse, because the pulses are counted
+  // and for the last registered pulse, because the pulses are counted. They
+  // count modulo 2**32, as the trailer's accepted count does.
   always @(posedge clk) begin
     if (!rst_n) begin
-      pool_live_q  <= 16'd0;
-      sat_live_q   <= 16'd0;
-      pool_batch_q <= 16'd0;
-      sat_batch_q  <= 16'd0;
+      pool_live_q  <= 32'd0;
+      sat_live_q   <= 32'd0;
+      pool_batch_q <= 32'd0;
+      sat_batch_q  <= 32'd0;
     end else if (start_now) begin
-      pool_live_q  <= 16'd0;
-      sat_live_q   <= 16'd0;
+      pool_live_q  <= 32'd0;
+      sat_live_q   <= 32'd0;
       pool_batch_q <= pool_live_q;
       sat_batch_q  <= sat_live_q;
     end else begin
-      if (pool_pulse && pool_live_q != 16'hffff) begin
-        pool_live_q <= pool_live_q + 16'd1;
+      if (pool_pulse) begin
+        pool_live_q <= pool_live_q + 32'd1;
       end
-      if (sat_pulse && sat_live_q != 16'hffff) begin
-        sat_live_q <= sat_live_q + 16'd1;
+      if (sat_pulse) begin
+        sat_live_q <= sat_live_q + 32'd1;
       end
     end
   end

@@ -7,7 +7,7 @@ module vds_merge #(
   input  wire         test_mode,
   input  wire [7:0]   vx_valid,
   input  wire [7:0]   vx_last,
-  input  wire [487:0] vx_data,
+  input  wire [511:0] vx_data,
   output wire [7:0]   vx_ready,
   input  wire         tiles_ready,
   input  wire         count_valid,
@@ -21,8 +21,8 @@ module vds_merge #(
   output wire [15:0]  snap_seq,
   output wire [31:0]  snap_accepted,
   output wire [31:0]  snap_grid,
-  output wire [18:0]  snap_pool,
-  output wire [18:0]  snap_sat,
+  output wire [31:0]  snap_pool,
+  output wire [31:0]  snap_sat,
   output wire [31:0]  snap_emitted
 );
 
@@ -35,9 +35,9 @@ module vds_merge #(
   reg  [7:0]                 priority_mask;
   reg  [15:0]                batch_seq;
   reg  [31:0]                emitted_count;
-  reg  [18:0]                pool_sum;
-  reg  [18:0]                sat_sum;
-  reg  [19:0]                tile_drops;
+  reg  [31:0]                pool_sum;
+  reg  [31:0]                sat_sum;
+  reg  [31:0]                tile_drops;
   reg                        drops_settled;
   reg  [QUEUE_BITS-1:0]      queue_write;
   reg  [QUEUE_BITS-1:0]      queue_read;
@@ -51,9 +51,9 @@ module vds_merge #(
   reg                        pick_valid;
   reg                        pick_last;
   reg  [2:0]                 pick_tile;
-  reg  [60:0]                pick_data;
-  reg  [61:0]                selected;
-  wire [8*62-1:0]            heads;
+  reg  [63:0]                pick_data;
+  reg  [64:0]                selected;
+  wire [8*65-1:0]            heads;
   wire [7:0]                 pending;
   wire [BATCHES*64-1:0]      queue_slots;
 
@@ -69,9 +69,9 @@ module vds_merge #(
   integer index;
 
   always @(*) begin
-    selected = 62'd0;
+    selected = 65'd0;
     for (index = 0; index < 8; index = index + 1)
-      selected = selected | (heads[index*62 +: 62] & {62{grant[index]}});
+      selected = selected | (heads[index*65 +: 65] & {65{grant[index]}});
   end
 
   // tile buffers and their credits
@@ -84,7 +84,7 @@ module vds_merge #(
       reg  [FILL_BITS-1:0]    fill;
       reg  [FILL_BITS-1:0]    owed;
       reg                     ready_pulse;
-      wire [DEPTH*62-1:0]     slots;
+      wire [DEPTH*65-1:0]     slots;
       wire                    give = tiles_ready & (owed != {FILL_BITS{1'b0}});
 
       always @(posedge clk) begin
@@ -108,7 +108,7 @@ module vds_merge #(
       for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_slot
         localparam [POINTER_BITS-1:0] INDEX = slot;
         wire       slot_clk;
-        reg [61:0] entry;
+        reg [64:0] entry;
 
         vds_clock_gate u_slot_gate (
           .clk         (clk),
@@ -118,13 +118,13 @@ module vds_merge #(
         );
 
         always @(posedge slot_clk) begin
-          entry <= {vx_last[tile], vx_data[tile*61 +: 61]};
+          entry <= {vx_last[tile], vx_data[tile*64 +: 64]};
         end
 
-        assign slots[slot*62 +: 62] = entry;
+        assign slots[slot*65 +: 65] = entry;
       end
 
-      assign heads[tile*62 +: 62] = slots[read_pointer*62 +: 62];
+      assign heads[tile*65 +: 65] = slots[read_pointer*65 +: 65];
       assign pending[tile] = (fill != {FILL_BITS{1'b0}}) & !done[tile];
       assign vx_ready[tile] = ready_pulse;
     end
@@ -167,9 +167,9 @@ module vds_merge #(
   );
 
   always @(posedge pick_clk) begin
-    pick_last <= selected[61];
+    pick_last <= selected[64];
     pick_tile <= grant_tile;
-    pick_data <= selected[60:0];
+    pick_data <= selected[63:0];
   end
 
   // record or trailer for the output
@@ -177,7 +177,7 @@ module vds_merge #(
   wire record_due = pick_valid & !pick_last & out_free;
   wire trailer_due = (&done) & queue_ready & !pick_valid & drops_settled & out_free;
   wire up_valid = record_due | trailer_due;
-  wire [31:0] dropped = queue_head[63:32] + {12'd0, tile_drops};
+  wire [31:0] dropped = queue_head[63:32] + tile_drops;
 
   wire [127:0] voxel_record = {4'h1, 20'd0, pick_data[60:53], 8'd0, pick_data[52:45], 11'd0,
                                pick_data[44:40], 3'd0, pick_data[39:35], 3'd0, pick_data[34:30],
@@ -194,9 +194,9 @@ module vds_merge #(
       priority_mask <= 8'd0;
       batch_seq <= 16'd0;
       emitted_count <= 32'd0;
-      pool_sum <= 19'd0;
-      sat_sum <= 19'd0;
-      tile_drops <= 20'd0;
+      pool_sum <= 32'd0;
+      sat_sum <= 32'd0;
+      tile_drops <= 32'd0;
       drops_settled <= 1'b1;
       queue_write <= {QUEUE_BITS{1'b0}};
       queue_read <= {QUEUE_BITS{1'b0}};
@@ -213,14 +213,14 @@ module vds_merge #(
         done <= 8'd0;
         batch_seq <= batch_seq + 16'd1;
         emitted_count <= 32'd0;
-        pool_sum <= 19'd0;
-        sat_sum <= 19'd0;
+        pool_sum <= 32'd0;
+        sat_sum <= 32'd0;
       end else begin
-        if (selected[61])
+        if (selected[64])
           done <= done | grant;
         if (walk_end) begin
-          pool_sum <= pool_sum + {3'd0, pick_data[31:16]};
-          sat_sum <= sat_sum + {3'd0, pick_data[47:32]};
+          pool_sum <= pool_sum + pick_data[31:0];
+          sat_sum <= sat_sum + pick_data[63:32];
         end
         if (record_due)
           emitted_count <= emitted_count + 32'd1;
@@ -236,7 +236,7 @@ module vds_merge #(
       count_credit <= out_valid & out_last & m_axis_tready;
 
       // the pool and saturation totals settle one cycle after the last walk-end beat
-      tile_drops <= {1'b0, pool_sum} + {1'b0, sat_sum};
+      tile_drops <= pool_sum + sat_sum;
       drops_settled <= !walk_end;
     end
   end

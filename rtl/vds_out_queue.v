@@ -6,14 +6,14 @@ module vds_out_queue (
   input  wire        in_last,
   input  wire [60:0] in_data,
   output wire        in_ready,
-  input  wire [15:0] pool_drops,
-  input  wire [15:0] sat_drops,
+  input  wire [31:0] pool_drops,
+  input  wire [31:0] sat_drops,
   input  wire        pool_event,
   input  wire        sat_event,
   input  wire        vx_ready,
   output wire        vx_valid,
   output wire        vx_last,
-  output wire [60:0] vx_data,
+  output wire [63:0] vx_data,
   output wire        st_pool,
   output wire        st_sat,
   output wire        busy
@@ -23,12 +23,11 @@ module vds_out_queue (
   reg [2:0]  fill_q;
   reg [1:0]  head_q;
   reg [1:0]  tail_q;
-  reg [61:0] entry_q [0:3];
+  reg [64:0] entry_q [0:3];
   reg [5:0]  credit_q;
-  reg [15:0] emitted_q;
   reg        vx_valid_q;
   reg        vx_last_q;
-  reg [60:0] vx_data_q;
+  reg [63:0] vx_data_q;
   reg        st_pool_q;
   reg        st_sat_q;
 
@@ -56,14 +55,12 @@ module vds_out_queue (
   // queue
   wire send = holding & (credit_q != 6'd0);
   wire take = in_valid & ~fill_q[2];
-  wire [61:0] head_entry = entry_q[head_q];
+  wire [64:0] head_entry = entry_q[head_q];
 
   // the walk-end beat takes the batch counts as it enters, while the tile still holds this batch's drop totals
-  wire [60:0] counts = {13'd0, sat_drops, pool_drops, emitted_q};
-
   always @(posedge queue_clk) begin
     if (take) begin
-      entry_q[tail_q] <= in_last ? {1'b1, counts} : {1'b0, in_data};
+      entry_q[tail_q] <= in_last ? {1'b1, sat_drops, pool_drops} : {4'd0, in_data};
     end
   end
 
@@ -72,7 +69,6 @@ module vds_out_queue (
       fill_q <= 3'd0;
       head_q <= 2'd0;
       tail_q <= 2'd0;
-      emitted_q <= 16'd0;
     end else begin
       fill_q <= fill_q + {2'd0, take} - {2'd0, send};
       if (take) begin
@@ -80,11 +76,6 @@ module vds_out_queue (
       end
       if (send) begin
         head_q <= head_q + 2'd1;
-      end
-      if (take & in_last) begin
-        emitted_q <= 16'd0;
-      end else if (take) begin
-        emitted_q <= emitted_q + 16'd1;
       end
     end
   end
@@ -101,7 +92,7 @@ module vds_out_queue (
       credit_q <= credit_q + {5'd0, credit_in_q} - {5'd0, send};
       vx_valid_q <= send;
       if (send) begin
-        vx_last_q <= head_entry[61];
+        vx_last_q <= head_entry[64];
       end
       st_pool_q <= pool_event;
       st_sat_q <= sat_event;
@@ -110,7 +101,7 @@ module vds_out_queue (
 
   always @(posedge queue_clk) begin
     if (send) begin
-      vx_data_q <= head_entry[60:0];
+      vx_data_q <= head_entry[63:0];
     end
   end
 

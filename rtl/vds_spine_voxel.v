@@ -4,10 +4,10 @@ module vds_spine_voxel (
   input  wire        rst_n,
   input  wire        vx_valid_in,
   input  wire        vx_last_in,
-  input  wire [60:0] vx_data_in,
+  input  wire [63:0] vx_data_in,
   output reg         vx_valid_out,
   output reg         vx_last_out,
-  output reg  [60:0] vx_data_out,
+  output reg  [63:0] vx_data_out,
   input  wire        vx_ready_in,
   output reg         vx_ready_out
 );

@@ -9,7 +9,7 @@ module vds_tile #(
   output wire        pt_ready,
   output wire        vx_valid,
   output wire        vx_last,
-  output wire [60:0] vx_data,
+  output wire [63:0] vx_data,
   input  wire        vx_ready,
   output wire        st_ready,
   output wire        st_pool,
@@ -118,8 +118,8 @@ module vds_tile #(
   wire        sat_event;
   wire        pool_pulse;
   wire        sat_pulse;
-  wire [15:0] pool_drops;
-  wire [15:0] sat_drops;
+  wire [31:0] pool_drops;
+  wire [31:0] sat_drops;
 
   assign context_grant = context_grant_bank[0 +: CONTEXTS] | context_grant_bank[CONTEXTS +: CONTEXTS]
                          | context_grant_bank[2*CONTEXTS +: CONTEXTS] | context_grant_bank[3*CONTEXTS +: CONTEXTS];

@@ -44,8 +44,8 @@ module vds_top (
   wire [15:0]  snap_seq;
   wire [31:0]  snap_accepted;
   wire [31:0]  snap_grid;
-  wire [18:0]  snap_pool;
-  wire [18:0]  snap_sat;
+  wire [31:0]  snap_pool;
+  wire [31:0]  snap_sat;
   wire [31:0]  snap_emitted;
   wire [2:0]   snap_flags;
   wire [119:0] cfg_arrived;
@@ -53,8 +53,8 @@ module vds_top (
   wire [15:0]  batch_seq;
   wire [31:0]  batch_accepted;
   wire [31:0]  batch_grid;
-  wire [18:0]  batch_pool;
-  wire [18:0]  batch_sat;
+  wire [31:0]  batch_pool;
+  wire [31:0]  batch_sat;
   wire [31:0]  batch_emitted;
   wire         tiles_ready;
   wire         head_valid;
@@ -91,14 +91,14 @@ module vds_top (
   wire [7:0]   tile_pt_ready;
   wire [7:0]   tile_vx_valid;
   wire [7:0]   tile_vx_last;
-  wire [487:0] tile_vx_data;
+  wire [511:0] tile_vx_data;
   wire [7:0]   tile_vx_ready;
   wire [7:0]   tile_st_ready;
   wire [31:0]  tile_scan_in;
   wire [31:0]  tile_scan_out;
   wire [7:0]   merge_vx_valid;
   wire [7:0]   merge_vx_last;
-  wire [487:0] merge_vx_data;
+  wire [511:0] merge_vx_data;
   wire [7:0]   merge_vx_ready;
 
   // resets
@@ -331,7 +331,7 @@ module vds_top (
       localparam [2:0] INDEX = tile;
       wire [STAGES:0]       chain_valid;
       wire [STAGES:0]       chain_last;
-      wire [STAGES*61+60:0] chain_data;
+      wire [STAGES*64+63:0] chain_data;
       wire [STAGES:0]       chain_ready;
 
       assign tile_rst_n[tile] = spine_rst_n[COLUMN+1];
@@ -341,7 +341,7 @@ module vds_top (
 
       assign chain_valid[0] = tile_vx_valid[tile];
       assign chain_last[0] = tile_vx_last[tile];
-      assign chain_data[60:0] = tile_vx_data[tile*61 +: 61];
+      assign chain_data[63:0] = tile_vx_data[tile*64 +: 64];
       assign tile_vx_ready[tile] = chain_ready[0];
 
       for (stage = 0; stage < STAGES; stage = stage + 1) begin : gen_stage
@@ -351,10 +351,10 @@ module vds_top (
           .rst_n        (spine_rst_n[COLUMN+stage+1]),
           .vx_valid_in  (chain_valid[stage]),
           .vx_last_in   (chain_last[stage]),
-          .vx_data_in   (chain_data[stage*61 +: 61]),
+          .vx_data_in   (chain_data[stage*64 +: 64]),
           .vx_valid_out (chain_valid[stage+1]),
           .vx_last_out  (chain_last[stage+1]),
-          .vx_data_out  (chain_data[(stage+1)*61 +: 61]),
+          .vx_data_out  (chain_data[(stage+1)*64 +: 64]),
           .vx_ready_in  (chain_ready[stage+1]),
           .vx_ready_out (chain_ready[stage])
         );
@@ -363,7 +363,7 @@ module vds_top (
       assign voxel_busy[tile] = |chain_valid;
       assign merge_vx_valid[tile] = chain_valid[STAGES];
       assign merge_vx_last[tile] = chain_last[STAGES];
-      assign merge_vx_data[tile*61 +: 61] = chain_data[STAGES*61 +: 61];
+      assign merge_vx_data[tile*64 +: 64] = chain_data[STAGES*64 +: 64];
       assign chain_ready[STAGES] = merge_vx_ready[tile];
     end
   endgenerate
@@ -408,7 +408,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[0]),
     .vx_valid  (tile_vx_valid[0]),
     .vx_last   (tile_vx_last[0]),
-    .vx_data   (tile_vx_data[60:0]),
+    .vx_data   (tile_vx_data[63:0]),
     .vx_ready  (tile_vx_ready[0]),
     .st_ready  (tile_st_ready[0]),
     .st_pool   (),
@@ -428,7 +428,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[1]),
     .vx_valid  (tile_vx_valid[1]),
     .vx_last   (tile_vx_last[1]),
-    .vx_data   (tile_vx_data[121:61]),
+    .vx_data   (tile_vx_data[127:64]),
     .vx_ready  (tile_vx_ready[1]),
     .st_ready  (tile_st_ready[1]),
     .st_pool   (),
@@ -448,7 +448,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[2]),
     .vx_valid  (tile_vx_valid[2]),
     .vx_last   (tile_vx_last[2]),
-    .vx_data   (tile_vx_data[182:122]),
+    .vx_data   (tile_vx_data[191:128]),
     .vx_ready  (tile_vx_ready[2]),
     .st_ready  (tile_st_ready[2]),
     .st_pool   (),
@@ -468,7 +468,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[3]),
     .vx_valid  (tile_vx_valid[3]),
     .vx_last   (tile_vx_last[3]),
-    .vx_data   (tile_vx_data[243:183]),
+    .vx_data   (tile_vx_data[255:192]),
     .vx_ready  (tile_vx_ready[3]),
     .st_ready  (tile_st_ready[3]),
     .st_pool   (),
@@ -488,7 +488,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[4]),
     .vx_valid  (tile_vx_valid[4]),
     .vx_last   (tile_vx_last[4]),
-    .vx_data   (tile_vx_data[304:244]),
+    .vx_data   (tile_vx_data[319:256]),
     .vx_ready  (tile_vx_ready[4]),
     .st_ready  (tile_st_ready[4]),
     .st_pool   (),
@@ -508,7 +508,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[5]),
     .vx_valid  (tile_vx_valid[5]),
     .vx_last   (tile_vx_last[5]),
-    .vx_data   (tile_vx_data[365:305]),
+    .vx_data   (tile_vx_data[383:320]),
     .vx_ready  (tile_vx_ready[5]),
     .st_ready  (tile_st_ready[5]),
     .st_pool   (),
@@ -528,7 +528,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[6]),
     .vx_valid  (tile_vx_valid[6]),
     .vx_last   (tile_vx_last[6]),
-    .vx_data   (tile_vx_data[426:366]),
+    .vx_data   (tile_vx_data[447:384]),
     .vx_ready  (tile_vx_ready[6]),
     .st_ready  (tile_st_ready[6]),
     .st_pool   (),
@@ -548,7 +548,7 @@ module vds_top (
     .pt_ready  (tile_pt_ready[7]),
     .vx_valid  (tile_vx_valid[7]),
     .vx_last   (tile_vx_last[7]),
-    .vx_data   (tile_vx_data[487:427]),
+    .vx_data   (tile_vx_data[511:448]),
     .vx_ready  (tile_vx_ready[7]),
     .st_ready  (tile_st_ready[7]),
     .st_pool   (),

@@ -141,13 +141,3 @@ name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# The reset synchronizer's second stage sees rst_n through the test bypass,
-# so it counts as a port register. rst_n is asynchronous, bounded by
-# set_max_delay -ignore_clock_latency with no hold check, so no port timing
-# reads this register's clock. Its clock comes about 320 ps ahead of the
-# others on purpose: the synchronized reset reaches every register of the top,
-# and with this register clocked like the rest that path missed setup by
-# 210 ps in the ECO trial on the routed top.
-[[timing.offset]]
-name = "u_core_reset_sync/sync_q$_DFF_P_"
-reason = "asynchronous reset input with no latency-dependent port check; the early clock is useful skew for the synchronized reset's fanout across the top"
