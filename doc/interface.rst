@@ -39,9 +39,17 @@ scan_out          out    17           south     chain outputs
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
 at which valid and ready are both high, and a valid beat is held until it
-transfers. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core
-reset is asserted, and ``s_axis_tready`` stays low after it until every tile
-has built its free lists (about 260 cycles).
+transfers.
+
+``rst_n`` reaches the quantizer through the two-stage reset synchronizer and
+the merge through four more spine stages, so the stream ports follow it a few
+edges late. Counting the rising edges of ``clk`` after ``rst_n`` falls,
+``s_axis_tready`` is low from the fourth edge and ``m_axis_tvalid`` from the
+eighth, one edge later where the synchronizer resolves late. Before then a
+point can still be taken and a record can still transfer. Such a point or
+record belongs to the batch that the reset loses. Both stay low until the
+reset ends, and ``s_axis_tready`` stays low after it until every tile has
+built its free lists (about 260 cycles).
 
 While the block is idle the core clock stops and ``s_axis_tready`` is low
 (see the specification, section Clocks and test). A beat offered then is
@@ -99,7 +107,8 @@ bits         field
 31:0         accepted points of the batch
 63:32        dropped points (grid, pool and saturation drops)
 95:64        emitted voxel records of the batch
-111:96       batch sequence number, 0 after the core reset
+111:96       batch sequence number: 0 in the first trailer after a core
+             reset, one more in each later trailer, modulo 65,536
 127:124      4'h2
 ===========  ===================================================
 
@@ -110,16 +119,19 @@ counts.
 Registers
 ---------
 
-APB accesses take two cycles with no wait states. ``apb_pslverr`` is set on
-an address that is not listed and on a read of a core-side register while the
-core reset is asserted. Writes to read-only registers are ignored. Addresses
-are word aligned (bits 1 and 0 ignored).
+APB accesses take two cycles with no wait states, except that an access set
+up within two ``apb_clk`` cycles after ``presetn`` rises can take one wait
+state, since ``apb_pready`` follows the synchronized APB reset. The response
+is held through that wait state. ``apb_pslverr`` is set on an address that is
+not listed and on a read of a core-side register while STATUS.CORE_RESET is
+1. Writes to read-only registers are ignored, and CTRL reads 0. Addresses are
+word aligned (bits 1 and 0 ignored).
 
 =======  ============  ====  ==========  ================================================
 offset   name          type  reset       function
 =======  ============  ====  ==========  ================================================
 0x000    CTRL          W     0           bit 0 COMMIT: send origin and scale to the core
-0x004    STATUS        R     0           bit 0 COMMIT_BUSY, bit 1 CORE_RESET, bit 2 READY
+0x004    STATUS        R     see below   bit 0 COMMIT_BUSY, bit 1 CORE_RESET, bit 2 READY
 0x008    ORIGIN_X      RW    0           signed Q16.16 metres
 0x00C    ORIGIN_Y      RW    0           signed Q16.16 metres
 0x010    ORIGIN_Z      RW    0           signed Q16.16 metres
@@ -159,10 +171,15 @@ had at least one drop of that kind. If several trailers are formed during one
 crossing, the next crossing carries the newest batch's counts and the drop
 flags of all of them, so BATCH_SEQ can step by more than one. An APB write of
 1 to a bit of IRQ_STATUS in the same cycle in which the crossing sets it
-leaves the bit set.
+leaves the bit set. A core reset can lose a snapshot that is still crossing,
+and BATCH_DONE and the drop flags of that snapshot are then not set. A
+snapshot that the registers have not taken when ``presetn`` is asserted
+reaches them after ``presetn`` rises.
 
-STATUS.CORE_RESET is 1 while the core reset is asserted, seen through a
-synchronizer. STATUS.READY is 1 once every tile has built its free lists.
+STATUS.COMMIT_BUSY resets to 0. STATUS.CORE_RESET and STATUS.READY show the
+state of the core, and ``presetn`` does not reset them. CORE_RESET is 1 while
+the core reset is asserted, seen through a synchronizer. READY is 1 once
+every tile has built its free lists.
 
 Tile ports
 ----------
@@ -182,7 +199,7 @@ pt_data      in    53     point (table below)
 pt_ready     out   1      returns one credit to the sender
 vx_valid     out   1      a beat is present
 vx_last      out   1      the beat ends the walk, with the tile's counts
-vx_data      out   61     voxel record or counts (tables below)
+vx_data      out   64     voxel record or counts (tables below)
 vx_ready     in    1      returns one credit to the tile
 st_ready     out   1      free lists built, level
 st_pool      out   1      a pool drop happened, one cycle per drop
@@ -206,9 +223,16 @@ grid, all eight tiles get the marker alone. Either beat is one queue entry
 and takes one credit. A tile loads the point of a beat before it acts on the
 marker, and the credit of a beat with a marker comes back when the marker
 leaves the queue, after the tile's previous walk has ended. The
-receiver of ``vx_*`` returns one credit for each record it can hold. Credits
-may cross any number of pipeline stages, which must be reset with the core
-reset.
+receiver of ``vx_*`` returns one credit for each record it can hold, and
+holds out at most 63 credits, because the tile counts them in six bits.
+Credits may cross any number of pipeline stages, which must be reset with the
+core reset.
+
+``rst_n`` enters a flop in the tile and must stay low for at least 8 cycles.
+``st_ready``, ``pt_ready`` and ``vx_valid`` are low from the fourth rising
+edge of ``clk`` after ``rst_n`` falls. The tile leaves its reset one edge
+after the first rising edge that samples ``rst_n`` high, and counts credits on
+``vx_ready`` from the edge after that, so a credit given earlier is lost.
 
 Point beat ``pt_data``: local index x (bits 9:0), y (19:10), z (29:20), the
 position inside the voxel x (34:30), y (39:35), z (44:40), intensity (52:45).
@@ -218,10 +242,12 @@ Voxel beat ``vx_data`` with ``vx_last`` low: local index x (9:0), y (19:10),
 z (29:20), mean position x (34:30), y (39:35), z (44:40), mean intensity
 (52:45), count (60:53).
 
+A voxel beat leaves bits 63:61 zero.
+
 Walk-end beat with ``vx_last`` high, exactly one per batch and always a beat of
-its own, also for an empty tile: emitted records of the batch (15:0), pool
-drops (31:16), saturation drops (47:32), zero above. The drop counts saturate
-at 65,535.
+its own, also for an empty tile: the batch's pool drops (31:0) and saturation
+drops (63:32) in the tile. Both count every drop of the batch, modulo 2**32
+as the trailer's accepted count.
 
 Revision A1
 -----------
@@ -243,8 +269,6 @@ field                               meaning in A1
                                     its own, also when the tile's last voxel is
                                     a singleton, and the tile's only beat when
                                     all of its voxels are singletons
-``vx_data`` 15:0 with ``vx_last``   voxel records that the tile sent in the
-                                    batch, singletons excluded
 trailer 95:64 and ``EMITTED``       voxel records of the batch, singletons
                                     excluded
 trailer 63:32 and ``DROP_*``        as in A0, a singleton is not a drop

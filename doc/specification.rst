@@ -228,8 +228,8 @@ a batch loses no row to the root of another.
 
 The divider computes the three position means and the intensity mean as
 ``floor(sum / count)`` in eight cycles. When the walk ends, the tile sends its
-``vx_last`` beat, which carries the batch's emitted, pool-drop and
-saturation-drop counts of that tile. The drop counts of batch N are taken
+``vx_last`` beat, which carries the batch's pool-drop and saturation-drop
+counts of that tile, 32 bits each. The drop counts of batch N are taken
 when its walk starts and held until its ``vx_last`` beat has entered the
 output queue, so a drop of batch N+1 during the walk of N is counted in
 batch N+1.
@@ -296,13 +296,17 @@ The bank budget is a second limit. The walk comes first at every bank, and
 the rule ``(L + c) mod 4`` takes a node's bank from its level and the x and y
 bits of its octant, never from z. On a surface whose x and y bits give
 ``x + 2y = (4 - L) mod 4`` at the bit that selects the level-``L`` node, for
-``L`` from 1 to 7, every node of those levels is in node bank 0. With y bits
-2 and 1 set as well, half of the level-8 and level-9 nodes join them, and a
-point reads that bank nine times in ten against an even share of 2.5. The
-insertion's reads, drains and link reads and the walk's reads and link writes
-then exceed the bank's cycles and stop the stream. Four back-to-back batches
-of 1,600 points on such a wall (an 8 by 8 voxel patch at local y 818 in every
-tile) reach 0.8598 points per cycle (run ``+test=surface +seed=12``), and the
+``L`` from 1 to 7, every node of those levels is in node bank 0. With y bit
+2 clear and y bit 1 set as well, the level-8 nodes with x bit 2 clear and the
+level-9 nodes with x bit 1 set join them, which is half of each level on a
+patch that spans x bits 2 to 0. A point then reads that bank nine times in
+ten against an even share of 2.5. The insertion's reads, drains and link
+reads and the walk's reads and link writes exceed the bank's cycles and stop
+the stream. Four back-to-back batches of 1,600 points on such a wall reach
+0.8598 points per cycle (run ``+test=surface +seed=12``). The wall is an 8 by
+8 voxel patch in every tile, at local x 680 to 687 and y 818, with z from
+``8k`` to ``8k + 7`` for a ``k`` that the run draws for each tile (z from 624,
+456, 96, 80, 400, 776, 160 and 32 in tiles 0 to 7), and the
 probe build of the same run (``make bench-probe``) finds node bank 0 busy in
 94% of the tiles' open cycles. A plane through octant 0
 of every level puts only the root and the level-4 and level-8 nodes into
@@ -411,24 +415,23 @@ column 3 and the merge, where all eight voxel buses arrive.
 ==============================================  =========  =====
 wires across the merge cut                      direction  wires
 ==============================================  =========  =====
-eight voxel buses (61 data, valid, last)        east       504
+eight voxel buses (64 data, valid, last)        east       528
 their ready signals                             west       8
 batch counts (64 data, valid)                   east       65
-batch snapshot to the crossing (150, done)      west       151
+batch snapshot to the crossing (176, done)      west       177
 spine reset, ready, count credit                both       3
 scan chains and their enable, about             both       20
-total                                                      751
+total                                                      801
 ==============================================  =========  =====
 
 The horizontal tracks per um of spine height are 25.9 on M2 (seven tracks a
 0.27 um row), 20.8 on M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch).
 The global router keeps 75% of each layer, and the M6 straps take another
 13% of M6, which leaves 19.4 + 15.6 + 10.2 = 45.2 tracks per um. The spine
-is sized so that the cut's wires take at most half of them and the other
-half serves the stages' own wiring and the tile pins:
-751 / (0.5 x 45.2) = 33.2 um. It is drawn at 128 rows (34.56 um), which the
-tile origins' 0.432 um grid trims to 33.97 um. The first spine, 23.6 um wide,
-offered 1,067 tracks at the cut.
+is drawn at 128 rows (34.56 um), which the tile origins' 0.432 um grid trims
+to 33.97 um, so it offers 1,535 tracks at the cut. The cut's 801 wires take
+52% of them, and the rest serves the stages' own wiring and the tile pins.
+The first spine, 23.6 um wide, offered 1,067 tracks at the cut.
 
 Power grid
 ~~~~~~~~~~
@@ -466,14 +469,14 @@ rst_n      16 ``core_clk`` cycles  synchronizer, spine stages, gate enable,
 presetn    4 ``apb_clk`` cycles    synchronizer and the register file
 =========  ======================  ==========================================
 
-While the core reset is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are
-low, and ``s_axis_tready`` stays low after it until every tile has built its
-free lists. A core reset alone loses the tree, the queues and the batch in
-progress, and the APB registers keep their values. An APB read of a core-side
-register during a core reset completes with ``apb_pslverr`` set. While
-``presetn`` is asserted ``apb_pready`` is low. An APB reset alone returns the
-registers to their reset values and does not disturb the core, which keeps its
-configuration. After both resets the registers read their reset values, and
+The edges at which the stream ports follow the core reset are given in the
+interface description (section Top-level ports). A core reset alone loses the
+tree, the queues and the batch in progress, and the APB registers keep their
+values. An APB read of a core-side register while STATUS.CORE_RESET is 1
+completes with ``apb_pslverr`` set. While ``presetn`` is asserted, and for up
+to two ``apb_clk`` edges after it rises, ``apb_pready`` is low. An APB reset
+alone returns the registers to their reset values and does not disturb the
+core, which keeps its configuration. After both resets the registers read their reset values, and
 the core uses the last committed set once its request is answered, so the set
 in use differs from the registers until the next commit. The idle state of
 each crossing handshake is its reset state on both sides, and a held word is
@@ -581,9 +584,8 @@ forms no record of it. The walk visits the voxels in the same order as in A0.
 
 The ``vx_last`` beat is unchanged. It is a beat of its own, exactly one per
 batch, also when the tile's last voxel in Morton order is a singleton. A tile
-whose voxels are all singletons sends its ``vx_last`` beat alone. The emitted
-count of ``vx_last`` and the trailer's emitted count include only the records
-actually sent.
+whose voxels are all singletons sends its ``vx_last`` beat alone. The
+trailer's emitted count includes only the records actually sent.
 
 A filtered singleton is not a drop. The pool and saturation drop counts,
 ``st_pool`` and ``st_sat`` are those of A0, and the accounting of a batch

@@ -42,9 +42,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The spine carries 751 wires at its east end and is sized so that they take
-# half of the horizontal tracks that the router leaves on M2, M4 and M6
-# (128 rows). Channels are narrower than the two halos, so they hold no rows.
+# The spine carries 801 wires at its east end, which take 52% of the
+# horizontal tracks that the router leaves on M2, M4 and M6 at 128 rows.
+# Channels are narrower than the two halos, so they hold no rows.
 export VDS_ASPECT       = 1.5
 export VDS_TILE_CHANNEL = 4
 export VDS_SPINE        = 34.56
