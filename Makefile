@@ -160,9 +160,9 @@ VDS_HANDOFF_a0 = gds/vds_tile.gds=$(VDS_TILE)/views/vds_tile.gds gds/vds_top.gds
     $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).log \
       ir/$(level).$(rail).voltage.csv=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).voltage.csv)) \
   $(foreach corner,slow fast,$(foreach mode,func shift,timing/flat.$(mode).$(corner).log=$(VDS_CHECK_OUT)/flat_$(corner)_$(mode)/flat.log))
-# A1: the A1 tile's views, the A1 top's GDS, the A1 sign-off runs' reports
-# and the layer XOR of both levels. The top's netlist and parasitics are the
-# A0 top's, which A1 keeps. No flat timing run is made on A1.
+# A1: the A1 tile's views, the A1 top's GDS, the A1 sign-off runs' reports,
+# the layer XOR of both levels and the flat timing logs of the A1 runs. The
+# top's netlist and parasitics are the A0 top's, which A1 keeps.
 VDS_FINAL_TOP_A1 := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/a1
 VDS_HANDOFF_a1 = gds/vds_tile.gds=$(VDS_TILE)/views_a1/vds_tile.gds gds/vds_top.gds=$(VDS_FINAL_TOP_A1)/6_final.gds \
   lef/vds_tile.lef=$(VDS_TILE)/views_a1/vds_tile.lef \
@@ -174,7 +174,8 @@ VDS_HANDOFF_a1 = gds/vds_tile.gds=$(VDS_TILE)/views_a1/vds_tile.gds gds/vds_top.
       $(foreach mode,func shift,$(foreach check,setup hold,timing/$(level).$(mode).$(call vds_pair,$(pair),1).$(check).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/timing/$(mode)/$(call vds_pair,$(pair),2)/$(check).rpt))) \
     $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/ir/$(rail).log \
       ir/$(level).$(rail).voltage.csv=$(VDS_SIGNOFF_OUT)/$(level)_a1/ir/$(rail).voltage.csv)) \
-  $(foreach level,$(LEVELS),xor/$(level).txt=$(VDS_CHECK_OUT)/a1/xor_$(level).txt)
+  $(foreach level,$(LEVELS),xor/$(level).txt=$(VDS_CHECK_OUT)/a1/xor_$(level).txt) \
+  $(foreach corner,slow fast,$(foreach mode,func shift,timing/flat.$(mode).$(corner).log=$(VDS_A1_CHECK_OUT)/flat_$(corner)_$(mode)/flat.log))
 
 handoff: handoff-a0 handoff-a1
 

@@ -167,3 +167,51 @@ a1-xor-test: $(VDS_TILE)/stamps/a1.done
 	  bash $(VDS_ROOT_DIR)/tests/a1_xor/run.sh
 
 checks-a1: a1-spare-check a1-spare-check-test a1-xor a1-xor-test
+
+# own checks of revision A1, with results in build/checks/a1
+VDS_A1_TILE_DB := $(VDS_TILE_A1)/6_final.odb
+VDS_A1_TOP_DB := $(VDS_TOP_A1)/6_final.odb
+VDS_FLAT_RUNS_A1 := $(addsuffix -a1,$(VDS_FLAT_RUNS))
+
+.PHONY: scan-sim-tile-a1 scan-sim-top-a1 reset-4state-a1 flat-timing-a1 flat-timing-slow-a1 flat-timing-fast-a1 \
+  $(VDS_FLAT_RUNS_A1) idle-power-tile-a1 idle-power-top-a1
+
+scan-sim-tile-a1:
+	bash $(VDS_ROOT_DIR)/scripts/scan_sim.sh $(VDS_A1_CHECK_OUT)/scan_vds_tile $(VDS_A1_TILE_DB)
+
+scan-sim-top-a1:
+	bash $(VDS_ROOT_DIR)/scripts/scan_sim.sh $(VDS_A1_CHECK_OUT)/scan_vds_top $(VDS_A1_TILE_DB) $(VDS_A1_TOP_DB)
+
+reset-4state-a1: a1-rtl
+	bash $(VDS_ROOT_DIR)/scripts/reset_x.sh $(VDS_A1_CHECK_OUT)/reset_x $(call vds_files,$(VDS_ROOT_DIR)/design_a1.json)
+
+# The top's netlist and SPEF are the A1 top's copies of the A0 top's, and the
+# tile's netlist, SPEF and timing view come from the A1 views.
+vds_flat_a1_env = $(call vds_flat_liberty,$(1)) \
+  VDS_FLAT_TOP_NETLIST=$(VDS_TOP_A1)/6_final.v VDS_FLAT_TOP_SPEF=$(VDS_TOP_A1)/6_final.spef \
+  VDS_FLAT_TILE_NETLIST=$(VDS_TILE_A1_VIEWS)/vds_tile.v VDS_FLAT_TILE_SPEF=$(VDS_TILE_A1_VIEWS)/vds_tile_$(1).spef \
+  VDS_FLAT_TILE_VIEW=$(VDS_TILE_A1_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE=
+
+flat-timing-a1: flat-timing-slow-a1 flat-timing-fast-a1
+flat-timing-slow-a1: flat-timing-slow-func-a1 flat-timing-slow-shift-a1
+flat-timing-fast-a1: flat-timing-fast-func-a1 flat-timing-fast-shift-a1
+$(VDS_FLAT_RUNS_A1): flat-timing-%-a1:
+	@$(call vds_flat_a1_env,$(firstword $(subst -, ,$*))) \
+	  bash $(VDS_ROOT_DIR)/scripts/flat_timing.sh $(VDS_A1_CHECK_OUT)/flat_$(subst -,_,$*) $(subst -, ,$*)
+
+# The bench runs around the gate netlists take the A1 design lists, whose
+# sources are the copy that a1-rtl writes.
+VDS_POWER_A1_LISTS := VDS_POWER_DESIGN=design_a1.json VDS_POWER_TILE_DESIGN=designs/vds_tile_a1.json
+VDS_POWER_A1_TILE_SPEF := $(VDS_TILE_A1)/vds_tile_typ.spef
+VDS_POWER_TILE_A1_OUT := $(VDS_A1_CHECK_OUT)/power_vds_tile
+VDS_POWER_TOP_A1_OUT := $(VDS_A1_CHECK_OUT)/power_vds_top
+
+idle-power-tile-a1: a1-rtl
+	$(VDS_POWER_A1_LISTS) bash $(VDS_ROOT_DIR)/scripts/idle_power_sim.sh $(VDS_POWER_TILE_A1_OUT) $(VDS_A1_TILE_DB)
+	VDS_POWER_TILE_SPEF=$(VDS_POWER_A1_TILE_SPEF) bash $(VDS_ROOT_DIR)/scripts/idle_power.sh $(VDS_POWER_TILE_A1_OUT) \
+	  $(VDS_POWER_TILE_A1_OUT)/load.vcd $(VDS_POWER_TILE_A1_OUT)/idle.vcd $(VDS_A1_TILE_DB)
+
+idle-power-top-a1: a1-rtl
+	$(VDS_POWER_A1_LISTS) bash $(VDS_ROOT_DIR)/scripts/idle_power_sim.sh $(VDS_POWER_TOP_A1_OUT) $(VDS_A1_TILE_DB) $(VDS_A1_TOP_DB)
+	VDS_POWER_TILE_SPEF=$(VDS_POWER_A1_TILE_SPEF) bash $(VDS_ROOT_DIR)/scripts/idle_power.sh $(VDS_POWER_TOP_A1_OUT) \
+	  $(VDS_POWER_TOP_A1_OUT)/load.vcd $(VDS_POWER_TOP_A1_OUT)/idle.vcd $(VDS_A1_TILE_DB) $(VDS_A1_TOP_DB) $(VDS_TOP_A1)/6_final.spef

@@ -109,7 +109,8 @@ VDS_FLAT_TILE_SPEF ?=
 VDS_FLAT_TILE_ESTIMATE ?=
 VDS_FLAT_LIBERTY_slow := SLOW_LIB_FILES
 VDS_FLAT_LIBERTY_fast := FAST_LIB_FILES
-vds_flat_env = VDS_FLAT_LIBERTY="$$($(call vds_orfs,vds_tile) print-$(VDS_FLAT_LIBERTY_$(1)) | sed -n 's/^$(VDS_FLAT_LIBERTY_$(1)): //p')" \
+vds_flat_liberty = VDS_FLAT_LIBERTY="$$($(call vds_orfs,vds_tile) print-$(VDS_FLAT_LIBERTY_$(1)) | sed -n 's/^$(VDS_FLAT_LIBERTY_$(1)): //p')"
+vds_flat_env = $(call vds_flat_liberty,$(1)) \
   VDS_FLAT_TOP_NETLIST=$(VDS_FLAT_TOP_NETLIST) VDS_FLAT_TOP_SPEF=$(VDS_FLAT_TOP_SPEF) \
   VDS_FLAT_TILE_NETLIST=$(VDS_FLAT_TILE_NETLIST) VDS_FLAT_TILE_SPEF=$(or $(VDS_FLAT_TILE_SPEF),$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).spef) \
   VDS_FLAT_TILE_VIEW=$(VDS_FLAT_TILE_VIEWS)/vds_tile_$(1).lib VDS_FLAT_TILE_ESTIMATE='$(VDS_FLAT_TILE_ESTIMATE)'

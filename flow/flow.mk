@@ -24,7 +24,8 @@ vds_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 vds_orfs = $(call vds_make,$(1),$(VDS_DONT_USE))
 vds_synth = $(call vds_make,$(1),$(VDS_SYNTH_DONT_USE))
 vds_results = $(VDS_FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-vds_rtl = $(addprefix $(VDS_ROOT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call vds_json,$(1))))
+vds_files = $(addprefix $(VDS_ROOT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+vds_rtl = $(call vds_files,$(call vds_json,$(1)))
 
 # A stage reruns when the sha256 sums of its inputs change, not their dates.
 # The sum file also holds the settings given here, and is rewritten only when

@@ -191,6 +191,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
 | `make flat-timing` | flat timing of both routed levels in OpenSTA at each corner and mode, beside each level timed alone |
 | `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT; `VDS_POWER_DESIGN` and `VDS_POWER_TILE_DESIGN` name the design lists of a revision (`design_a1.json` and `designs/vds_tile_a1.json` for A1) |
+| `make scan-sim-tile-a1`, `make scan-sim-top-a1`, `make flat-timing-a1`, `make idle-power-tile-a1`, `make idle-power-top-a1`, `make reset-4state-a1` | the same checks on revision A1: the A1 tile and top (flow variant `a1`), the A1 tile's views, the A1 design lists and the A1 RTL of `make a1-rtl`, with results in `build/checks/a1`. `make flat-timing-slow-func-a1` and its like run one corner and mode |
 | `make idle-power-breakdown-top` | the top's standard-cell power by kind of cell on the two runs that `make idle-power-top` leaves, a diagnosis with no pass bar |
 | `make rtl-freeze` | the RTL of both levels against the manifest written at freeze |
 | `make bench-probe` | every testbench run with probes in the tiles: the root gate's wake after each beat and the load of each node bank |
