@@ -3,7 +3,8 @@ LEVELS := vds_tile vds_top
 
 .PHONY: all model bench ci ci-bench ci-flow ci-floorplan ci-early-tile ci-early-top floorplan-check-tile early-top-synth \
   signoff signoff-tile-flow signoff-rtl-checks signoff-top-flow signoff-tile-run signoff-tile-checks \
-  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-run signoff-a1-top handoff handoff-a0 handoff-a1 clean \
+  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-checks signoff-a1-tile-run \
+  signoff-a1-top-flow signoff-a1-top signoff-a1-top-checks signoff-a1-flat-timing handoff handoff-a0 handoff-a1 clean \
   $(addprefix bench-,$(LEVELS))
 
 all: ci
@@ -72,10 +73,11 @@ early-top-synth: $(VDS_TOP)/stamps/synth.done
 # Each step goes through scripts/signoff_step.sh, which keeps its log and
 # status in build/signoff-steps, adds its wall time to build/signoff-times.txt
 # and does not start a step whose needed steps failed. The targets on one
-# line of the recipe run side by side, at most about 14 threads and 40 GB.
-# A dry run (make -n) takes the stages of the groups before as built, as the
-# real run finds them, so that it lists each stage once, and prints each
-# group's commands together.
+# line of the recipe run side by side, those with prerequisites once these
+# have ended, at most about 14 threads and 40 GB. A dry run (make -n) takes
+# the stages of the groups and steps before as built, as the real run finds
+# them, so that it lists each stage once, and prints each group's commands
+# together.
 VDS_SIGNOFF_JOBS := 4
 VDS_DRY := $(findstring n,$(firstword -$(MAKEFLAGS)))
 vds_step = $(if $(VDS_DRY),$(4),bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh $(1) $(or $(2),-) $(or $(3),-) $(4))
@@ -92,26 +94,36 @@ VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tr
 
 # Revision A1: its tile ECO, views and checks run beside the A0 top's flow,
 # and its tile's sign-off and the A1 top, which is the final A0 top with the
-# A1 tile's GDS, with its sign-off, beside the A0 top's sign-off.
+# A1 tile's GDS, with its sign-off, beside the A0 top's sign-off. The A1
+# RTL's four-state reset follows A0's beside the tile flow. The A1 tile's own
+# checks wait for the end of its ECO chain and of the A0 tile's checks, so
+# that two idle-power builds of about 9 GB never run together. The A1 top's
+# own checks wait for the A1 top and take the threads of the A1 tile's
+# sign-off when it ends, in two chains: the four flat timing runs, and idle
+# power then scan shift. Idle power goes first so that its build falls while
+# the A0 top's checks are still in flat timing, ahead of their idle power.
 comma := ,
 VDS_SIGNOFF_A1_TILE := tile-a1-synth tile-a1 tile-a1-views a1-spare-check a1-spare-check-test a1-xor a1-xor-test
-VDS_SIGNOFF_A1_TOP := top-a1 a1-xor-top
+VDS_SIGNOFF_A1_TILE_CHECKS := scan-sim-tile-a1 idle-power-tile-a1
+VDS_SIGNOFF_A1_TOP_CHECKS := idle-power-top-a1 scan-sim-top-a1
 
-VDS_SIGNOFF_STEPS = tile-flow reset-4state top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) $(VDS_SIGNOFF_A1_TILE) \
-  top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) signoff-vds_tile_a1 \
-  $(VDS_SIGNOFF_A1_TOP) signoff-vds_top_a1
+VDS_SIGNOFF_STEPS = tile-flow reset-4state reset-4state-a1 top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) \
+  $(VDS_SIGNOFF_A1_TILE) $(VDS_SIGNOFF_A1_TILE_CHECKS) top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) \
+  signoff-vds_tile_a1 top-a1 a1-xor-top signoff-vds_top_a1 $(VDS_SIGNOFF_A1_TOP_CHECKS) $(VDS_FLAT_RUNS_A1)
 
 signoff:
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh begin
 	-$(MAKE) -j 2 $(if $(VDS_DRY),-O) signoff-tile-flow signoff-rtl-checks
-	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks signoff-a1-tile
-	-$(MAKE) -j 5 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run signoff-a1-top
+	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks signoff-a1-tile signoff-a1-tile-checks
+	-$(MAKE) -j 5 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run signoff-a1-top \
+	  signoff-a1-top-checks signoff-a1-flat-timing
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh summary $(VDS_SIGNOFF_STEPS)
 
 signoff-tile-flow:
 	@$(call vds_step,tile-flow,,$(VDS_TILE)/stamps,$(MAKE) -j1 tile-views)
 signoff-rtl-checks:
 	@$(call vds_step,reset-4state,,,$(MAKE) -j1 reset-4state)
+	@$(call vds_step,reset-4state-a1,,,$(MAKE) -j1 reset-4state-a1)
 
 signoff-top-flow:
 	@$(call vds_step,top-flow,tile-flow,$(VDS_TOP)/stamps,$(MAKE) -j1 \
@@ -136,10 +148,24 @@ signoff-a1-tile:
 	  $(call vds_built,$(VDS_TILE)/stamps/views.done) $(target)) &&) true
 signoff-a1-tile-run:
 	@$(call vds_signoff_run,vds_tile_a1,tile-a1-views)
-signoff-a1-top:
-	@$(foreach target,$(VDS_SIGNOFF_A1_TOP),$(call vds_step,$(target),top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
-	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done) $(target)) &&) true
+
+# The A1 checks take a1-rtl as made (-o), since it deletes and writes again
+# the copy of the A1 RTL that the A1 sign-off runs read at the same time.
+VDS_A1_CHECK_SETTINGS := -o a1-rtl VDS_POWER_THREADS=2
+signoff-a1-tile-checks: signoff-tile-checks signoff-a1-tile
+	@$(foreach check,$(VDS_SIGNOFF_A1_TILE_CHECKS),$(call vds_step,$(check),tile-a1,,$(MAKE) -j1 $(VDS_A1_CHECK_SETTINGS) $(check)) &&) true
+
+signoff-a1-top-flow:
+	@$(call vds_step,top-a1,top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done) top-a1)
+signoff-a1-top: signoff-a1-top-flow
+	@$(call vds_step,a1-xor-top,top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
+	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done $(VDS_TOP)/stamps/a1.done) a1-xor-top)
 	@$(call vds_signoff_run,vds_top_a1,top-a1)
+signoff-a1-top-checks: signoff-a1-top-flow signoff-a1-tile-run
+	@$(foreach check,$(VDS_SIGNOFF_A1_TOP_CHECKS),$(call vds_step,$(check),top-a1,,$(MAKE) -j1 $(VDS_A1_CHECK_SETTINGS) $(check)) &&) true
+signoff-a1-flat-timing: signoff-a1-top-flow signoff-a1-tile-run
+	@$(foreach check,$(VDS_FLAT_RUNS_A1),$(call vds_step,$(check),top-a1,,$(MAKE) -j1 $(VDS_A1_CHECK_SETTINGS) $(check)) &&) true
 
 # hand-off views
 # Copied from the final databases, the tile's views and the reports of the

@@ -14,7 +14,7 @@ if [ "${1:-}" = begin ]; then
   date +%s > "$steps/start"
   {
     echo "sign-off run of commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown)$(git diff --quiet HEAD 2> /dev/null || echo ', with local changes')"
-    printf '%-24s %-19s  %-19s  %8s  %s\n' step start end seconds result
+    printf '%-26s %-19s  %-19s  %8s  %s\n' step start end seconds result
   } > "$times"
   exit 0
 fi
@@ -28,19 +28,19 @@ if [ "${1:-}" = summary ]; then
   for name in "$@"; do
     status=$steps/$name.status
     if [ ! -f "$status" ]; then
-      printf '%-24s FAIL  never ran\n' "$name"
+      printf '%-26s FAIL  never ran\n' "$name"
       failed=1
       continue
     fi
     read -r result seconds < "$status"
     line=$(sed -n 2p "$status")
-    printf '%-24s %-5s %6s s  %s\n' "$name" "$result" "$seconds" "$line"
+    printf '%-26s %-5s %6s s  %s\n' "$name" "$result" "$seconds" "$line"
     [ "$result" = pass ] || failed=1
   done
   if [ -f "$steps/start" ]; then
     start=$(cat "$steps/start")
     end=$(date +%s)
-    printf '%-24s %-19s  %-19s  %8d  %s\n' "whole run" "$(date -d "@$start" '+%Y-%m-%d %H:%M:%S')" \
+    printf '%-26s %-19s  %-19s  %8d  %s\n' "whole run" "$(date -d "@$start" '+%Y-%m-%d %H:%M:%S')" \
       "$(stamp)" $((end - start)) "$([ $failed = 0 ] && echo pass || echo FAIL)" >> "$times"
   else
     echo "no start time in $steps"
@@ -105,7 +105,7 @@ fi
 end=$(date +%s)
 printf '%s %d\n%s\n' "$result" $((end - start)) "$line" > "$status"
 echo "$(stamp) $name $result${line:+: $line}"
-printf '%-24s %-19s  %-19s  %8d  %s\n' "$name" "$started" "$(stamp)" $((end - start)) "$result" >> "$times"
+printf '%-26s %-19s  %-19s  %8d  %s\n' "$name" "$started" "$(stamp)" $((end - start)) "$result" >> "$times"
 
 # Stage stamps touched during a flow step give each stage's wall time.
 if [ "$stamps" != - ] && [ -d "$stamps" ]; then
@@ -113,7 +113,7 @@ if [ "$stamps" != - ] && [ -d "$stamps" ]; then
   for done in $(ls -tr "$stamps"/*.done 2> /dev/null); do
     touched=$(stat -c %Y "$done")
     [ "$touched" -ge "$start" ] || continue
-    printf '  %-22s %-19s  %-19s  %8d\n' "$(basename "$done" .done)" "$(date -d "@$previous" '+%Y-%m-%d %H:%M:%S')" \
+    printf '  %-24s %-19s  %-19s  %8d\n' "$(basename "$done" .done)" "$(date -d "@$previous" '+%Y-%m-%d %H:%M:%S')" \
       "$(date -d "@$touched" '+%Y-%m-%d %H:%M:%S')" $((touched - previous)) >> "$times"
     previous=$touched
   done
