@@ -180,7 +180,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-a1-synth` | synthesis of the A1 RTL (`make a1-rtl`) with the tile's settings, to `build/flow/vds_tile_a1/results/1_synth.v`, the netlist that the A1 sign-off's equivalence check compares with the A1 layout |
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
 | `make checks-a1` | the spare gates of each A1 change (at most 30, and no cell added, removed, moved or resized) and the layer XOR of the A1 tile against A0, with their failing-input tests |
-| `make signoff` | both levels of A0 and A1 from an empty `build/` to GDS, their `signoff run` and every own check on the final databases, side by side in four groups, with a summary and the wall time of each step in `build/signoff-times.txt` |
+| `make signoff` | both levels of A0 and A1 from an empty `build/` to GDS, their `signoff run` and every own check of each revision on its final databases, side by side in three groups, with a summary and the wall time of each step in `build/signoff-times.txt` |
 | `make handoff` | the hand-off views of both levels, copied into `build/handoff/a0` and, for revision A1, `build/handoff/a1` |
 | `make feed-points`, `make feed-points-check` | the top's feed points for the drop analysis, from its M9 straps, and the check that the committed ones match the built grid |
 | `make spare-check-tile`, `make spare-check-top` | spare cells of each level: area share, kinds, ties, chains and spread |
@@ -191,6 +191,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make clock-tree-tile`, `make clock-tree-top` | clock arrival at every sink of the tile after its tree and of the routed top, at both corners |
 | `make flat-timing` | flat timing of both routed levels in OpenSTA at each corner and mode, beside each level timed alone |
 | `make idle-power-tile`, `make idle-power-top` | idle standard-cell power against full load, gate level, TT; `VDS_POWER_DESIGN` and `VDS_POWER_TILE_DESIGN` name the design lists of a revision (`design_a1.json` and `designs/vds_tile_a1.json` for A1) |
+| `make scan-sim-tile-a1`, `make scan-sim-top-a1`, `make flat-timing-a1`, `make idle-power-tile-a1`, `make idle-power-top-a1`, `make reset-4state-a1` | the same checks on revision A1: the A1 tile and top (flow variant `a1`), the A1 tile's views, the A1 design lists and the A1 RTL of `make a1-rtl`, with results in `build/checks/a1`. `make flat-timing-slow-func-a1` and its like run one corner and mode |
 | `make idle-power-breakdown-top` | the top's standard-cell power by kind of cell on the two runs that `make idle-power-top` leaves, a diagnosis with no pass bar |
 | `make rtl-freeze` | the RTL of both levels against the manifest written at freeze |
 | `make bench-probe` | every testbench run with probes in the tiles: the root gate's wake after each beat and the load of each node bank |
