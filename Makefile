@@ -89,7 +89,7 @@ VDS_SIGNOFF_STAGE_base := top-final
 VDS_SIGNOFF_STAGE_eco := top-eco
 VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error no top stage writes variant '$(VDS_VARIANT_vds_top)' of signoff/vds_top.toml))
 
-VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile spare-check-tile idle-power-tile
+VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile memory-paths-tile spare-check-tile idle-power-tile
 VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
 
 # Revision A1: its tile ECO, views and checks run beside the A0 top's flow,

@@ -36,7 +36,8 @@ VDS_FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,flat-timin
   clock-tree clock-tree-tile clock-tree-top \
   flat-timing flat-timing-slow flat-timing-fast $(VDS_FLAT_RUNS) \
   idle-power-tile idle-power-top idle-power-breakdown-top rtl-freeze rtl-freeze-test bench-probe bench-probe-test \
-  checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test
+  checks-test scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test \
+  memory-paths-tile memory-paths-test
 
 scan-sim-tile:
 	bash $(VDS_ROOT_DIR)/scripts/scan_sim.sh $(VDS_CHECK_OUT)/scan_vds_tile $(VDS_CHECK_TILE_DB)
@@ -122,6 +123,16 @@ $(VDS_FLAT_RUNS): flat-timing-%:
 	@$(call vds_flat_env,$(firstword $(subst -, ,$*))) \
 	  bash $(VDS_ROOT_DIR)/scripts/flat_timing.sh $(VDS_CHECK_OUT)/flat_$(subst -,_,$*) $(subst -, ,$*)
 
+# memory paths of the routed tile at the slow corner, from its hand-off views
+VDS_MEMORY_ENV = VDS_MEMORY_LIBERTY="$$($(call vds_orfs,vds_tile) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+  VDS_MEMORY_NETLIST=$(VDS_TILE_VIEWS)/vds_tile.v VDS_MEMORY_SPEF=$(VDS_TILE_VIEWS)/vds_tile_slow.spef
+
+memory-paths-tile:
+	@$(VDS_MEMORY_ENV) VDS_MEMORY_SDC=$(VDS_ROOT_DIR)/flow/sdc/vds_tile.func.sdc \
+	  bash $(VDS_ROOT_DIR)/scripts/memory_paths.sh $(VDS_CHECK_OUT)/memory_paths
+memory-paths-test:
+	@$(VDS_MEMORY_ENV) bash $(VDS_ROOT_DIR)/tests/memory_paths/run.sh
+
 # Idle power needs the clock tree, so it reads the tile after its clock tree
 # and the routed top with its SPEF.
 VDS_POWER_TILE_DB ?= $(VDS_TILE_RESULTS)/4_cts.odb
@@ -166,7 +177,7 @@ bench-probe:
 	bash $(VDS_ROOT_DIR)/scripts/bench_probe.sh $(VDS_CHECK_OUT)/bench_probe
 
 # failing-input tests of the checks above
-checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test \
+checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test memory-paths-test idle-power-test rtl-freeze-test \
   bench-probe-test feed-points-test
 bench-probe-test:
 	bash $(VDS_ROOT_DIR)/tests/bench_probe/run.sh
