@@ -367,7 +367,7 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 
 global_connect
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement -max_displacement $::env(VDS_TOP_LEGAL_REACH)
 
 # The tree builder clones the driver of a clock net whose sinks lie far
 # apart, but never a fixed one. Behind the core gate it cloned 11 clock gates

@@ -240,7 +240,7 @@ set step 0.0
 set tolerance [expr {$::env(VDS_CLOCK_BALANCE_TOLERANCE) * 1e-12}]
 set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  detailed_placement -max_displacement $::env(VDS_TOP_LEGAL_REACH)
   estimate_parasitics -placement
   set arrivals [dict map {name branch} $branches { effective $branch }]
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -331,5 +331,5 @@ set_false_path -hold -to $::vds_shift_pins
 repair_timing_helper -max_buffer_percent $::env(VDS_HOLD_BUFFER_PERCENT)
 unset_path_exceptions -hold -to $::vds_shift_pins
 repair_timing -hold -hold_margin $::env(VDS_SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(VDS_HOLD_BUFFER_PERCENT) -verbose
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement -max_displacement $::env(VDS_TOP_LEGAL_REACH)
 check_placement -verbose

@@ -77,7 +77,7 @@ repair_timing -hold -hold_margin $::env(VDS_SHIFT_HOLD_MARGIN) -max_buffer_perce
 # replace_cell alike.
 global_route -start_incremental
 ::vds_slew_upsize
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement -max_displacement $::env(VDS_TOP_LEGAL_REACH)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 
 estimate_parasitics -global_routing

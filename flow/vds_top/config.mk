@@ -90,8 +90,12 @@ export POST_RESIZE_TCL    = $(VDS_ROOT)/flow/scripts/place_repair.tcl
 # (-1,136 ps into flags_staged).
 export PRE_DETAIL_PLACE_TCL = $(VDS_ROOT)/flow/scripts/top_fences.tcl
 # Long-wire buffers can land over a tile, up to 80 um from a row, beyond the
-# legalizer's default reach.
+# legalizer's default reach. The flow passes DETAIL_PLACEMENT_ARGS to the
+# placement stage alone, so the later stages' scripts read the reach from
+# VDS_TOP_LEGAL_REACH. With the default reach, two crossing buffers over a
+# tile stopped the clock tree stage (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+export VDS_TOP_LEGAL_REACH = 60 60
 export HOLD_SLACK_MARGIN  = 15
 # Setup lost 40.9 ps from global to detailed routing on run top-route-8
 # (+0.4 to -40.5 ps, u_quant's sum words), as the tile's did (40 ps), so
