@@ -54,9 +54,9 @@
       "+test=workload +seed=1",
       "+test=idle +seed=2",
       "+test=resets_core +seed=3",
-      "+test=resets_apb +seed=4",
+      "+test=resets_apb,apb_release +seed=4",
       "+test=resets_both +seed=5",
-      "+test=limits +seed=6",
+      "+test=limits,drop_counts +seed=6",
       "+test=backpressure +seed=7",
       "+test=config +seed=8",
       "+test=batches +seed=9",

@@ -54,9 +54,9 @@
       "+test=workload +seed=1 +a1",
       "+test=idle,wake +seed=2 +a1",
       "+test=resets_core +seed=3 +a1",
-      "+test=resets_apb +seed=4 +a1",
+      "+test=resets_apb,apb_release +seed=4 +a1",
       "+test=resets_both +seed=5 +a1",
-      "+test=limits +seed=6 +a1",
+      "+test=limits,drop_counts +seed=6 +a1",
       "+test=backpressure +seed=7 +a1",
       "+test=config +seed=8 +a1",
       "+test=batches +seed=9 +a1",

@@ -189,6 +189,10 @@ package vds_ref_pkg;
     int leaf_demand[TILES][BANKS];
     bit exhausted[TILES];
     longint tile_keys[TILES][$];
+    longint arrival_keys[$];
+    int ordered_pool[TILES];
+    int ordered_sat[TILES];
+    int ordered_emitted[TILES];
 
     function new(vds_setting_t setting, bit filter_singletons = 1'b0);
       this.setting = setting;
@@ -213,6 +217,7 @@ package vds_ref_pkg;
         return;
       end
       key = voxel_key(quantized.x, quantized.y, quantized.z);
+      arrival_keys.push_back(key);
       if (!voxels.exists(key)) begin
         voxel = '{arrivals: 0, sum_x: 0, sum_y: 0, sum_z: 0, sum_intensity: 0,
                   min_x: 31, max_x: 0, min_y: 31, max_y: 0, min_z: 31, max_z: 0, min_intensity: 255, max_intensity: 0};
@@ -258,6 +263,55 @@ package vds_ref_pkg;
           if (node_demand[tile][bank] > node_rows(bank) || leaf_demand[tile][bank] > leaf_rows(bank))
             exhausted[tile] = 1'b1;
       end
+    endfunction
+
+    // drops and records of each tile when it takes its points one at a time in stream order, where a point that
+    // finds a list empty keeps the rows that it took. The design gives the same counts only if no such point is
+    // in flight while the last rows of its tile are taken.
+    function void take_in_order();
+      bit nodes[longint];
+      int leaf_points[longint];
+      int node_used[TILES][BANKS];
+      int leaf_used[TILES][BANKS];
+      foreach (node_used[tile, bank]) begin
+        node_used[tile][bank] = 0;
+        leaf_used[tile][bank] = 0;
+      end
+      foreach (ordered_pool[tile]) begin
+        ordered_pool[tile] = 0;
+        ordered_sat[tile] = 0;
+        ordered_emitted[tile] = 0;
+      end
+      foreach (arrival_keys[index]) begin
+        longint key = arrival_keys[index];
+        int tile = int'(key >> 30);
+        bit dropped = 1'b0;
+        for (int level = 1; level < LEVELS && !dropped; level++) begin
+          longint node = node_key(key, level);
+          int bank = node_bank(key, level);
+          if (!nodes.exists(node)) begin
+            if (node_used[tile][bank] == node_rows(bank)) begin
+              dropped = 1'b1;
+            end else begin
+              nodes[node] = 1'b1;
+              node_used[tile][bank]++;
+            end
+          end
+        end
+        if (!dropped && !leaf_points.exists(key)) begin
+          if (leaf_used[tile][leaf_bank(key)] == leaf_rows(leaf_bank(key))) begin
+            dropped = 1'b1;
+          end else begin
+            leaf_points[key] = 0;
+            leaf_used[tile][leaf_bank(key)]++;
+          end
+        end
+        if (dropped) ordered_pool[tile]++;
+        else if (leaf_points[key] == MAX_COUNT) ordered_sat[tile]++;
+        else leaf_points[key]++;
+      end
+      foreach (leaf_points[key])
+        if (!filter_singletons || leaf_points[key] > 1) ordered_emitted[int'(key >> 30)]++;
     endfunction
 
     function bit any_exhausted();

@@ -1039,13 +1039,15 @@ module vds_tb;
     return plan;
   endfunction
 
-  // every node row and, if asked, every leaf row of the tile taken, none over
-  function automatic vds_tree_plan full_plan(int tile, bit fill_leaves); /* verilator no_inline_task */
+  // every node row and, if asked, every leaf row of the tile taken, none over, and no path through the root
+  // octant open_octant
+  function automatic vds_tree_plan full_plan(int tile, bit fill_leaves, int open_octant = -1); /* verilator no_inline_task */
     vds_tree_plan plan = new();
     int misses = 0;
     longint key;
     while (misses < 64) begin
       key = random_tile_key(tile);
+      if (int'(key >> 27) % 8 == open_octant) continue;
       if (plan.fits(key, LEVELS)) begin
         plan.add(key);
         misses = 0;
@@ -1204,6 +1206,100 @@ module vds_tb;
     commit(WORK_SETTING, 1'b1);
     queue_scene(WORK_SETTING, 300);
     wait_quiet();
+  endtask
+
+  localparam int SATURATION_POINTS = 70000;
+  localparam int OPEN_OCTANT_POINTS = 66000;
+  localparam int STRAY_POINTS = 600;
+  localparam int REVISIT_POINTS = 200;
+  localparam int FILL_GAP = 2000;
+  localparam int POOL_TILE = 0;
+
+  function automatic void check_trailer(vds_tb_batch batch, longint accepted, longint dropped, longint emitted,
+                                        string what); /* verilator no_inline_task */
+    if (batch.trailer[31:0] != 32'(accepted) || batch.trailer[63:32] != 32'(dropped) ||
+        batch.trailer[95:64] != 32'(emitted))
+      fail($sformatf("%s: trailer accepted %0d, dropped %0d, emitted %0d, expected %0d, %0d, %0d", what,
+                     batch.trailer[31:0], batch.trailer[63:32], batch.trailer[95:64], accepted, dropped, emitted));
+  endfunction
+
+  // drop counts of one tile and one batch beyond 16 bits, first saturation drops, then pool drops
+  task automatic test_drop_counts();
+    vds_point_t point;
+    vds_point_t points[$];
+    vds_point_t later[$];
+    int gaps[$];
+    bit strays[longint];
+    vds_tree_plan plan;
+    vds_tb_batch batch;
+    longint key;
+    int base_x = random_below(512);
+    int base_y = random_below(512);
+    int base_z = random_below(512);
+    int pool = 0;
+    int sat = 0;
+    int emitted = 0;
+    start_or_commit(RESET_SETTING, 600000);
+
+    // 70,000 alike points at (100, 200, 300) m in tile 0
+    point = '{x: 32'd100 << 16, y: 32'd200 << 16, z: 32'd300 << 16, intensity: 8'd77};
+    repeat (SATURATION_POINTS) points.push_back(point);
+    run_batch(points);
+    batch = done_batches[$];
+    if (batch.model.sat_drops != SATURATION_POINTS - MAX_COUNT || batch.model.voxels.num() != 1)
+      fail("the saturation batch plan is wrong");
+    if (batch.emitted != 1 || batch.counted != MAX_COUNT)
+      fail($sformatf("the saturation batch gave %0d records of %0d points", batch.emitted, batch.counted));
+    check_trailer(batch, SATURATION_POINTS, SATURATION_POINTS - MAX_COUNT, 1, "saturation batch");
+    $display("drop_counts: saturation batch, %s, points over %0d cycles", batch.model.describe(),
+             batch.last_cycle - batch.first_cycle + 1);
+    check_snapshot(1'b1);
+    expect_register(REG_DROP_SAT, 32'(SATURATION_POINTS - MAX_COUNT), "DROP_SAT of the saturation batch");
+    expect_register(REG_DROP_POOL, 32'd0, "DROP_POOL of the saturation batch");
+
+    // every row of tile 0 taken by voxels outside root octant 7, then points that find the lists empty (66,000
+    // in root octant 7 and strays that stop at a deeper node or at the leaf) among more points of the filled voxels
+    plan = full_plan(POOL_TILE, 1'b1, 7);
+    points.delete();
+    plan_points(RESET_SETTING, plan, 10, points);
+    shuffle(points);
+    for (int index = 0; index < OPEN_OCTANT_POINTS; index++)
+      later.push_back(tile_point(RESET_SETTING, POOL_TILE, 512 + (base_x + index) % 512,
+                                 512 + (base_y + index / 512) % 512, 512 + base_z));
+    while (strays.num() < STRAY_POINTS) begin
+      key = strays.num() % 2 == 0 ? plan.keys[random_below(plan.keys.size())] ^ longint'(random_range(1, 7)) :
+                                    random_tile_key(POOL_TILE);
+      if (int'(key >> 27) % 8 != 7 && !plan.leaves.exists(key) && !strays.exists(key)) begin
+        strays[key] = 1'b1;
+        later.push_back(key_point(RESET_SETTING, key));
+      end
+    end
+    for (int index = 0; index < REVISIT_POINTS; index++)
+      later.push_back(key_point(RESET_SETTING, plan.keys[random_below(plan.keys.size())]));
+    shuffle(later);
+
+    // the gap lets the fill take the last rows before the first point that finds a list empty, as the in-order
+    // counts of the model assume
+    foreach (points[index]) gaps.push_back(0);
+    foreach (later[index]) gaps.push_back(index == 0 ? FILL_GAP : 0);
+    foreach (later[index]) points.push_back(later[index]);
+    queue_spaced(points, gaps);
+    wait_quiet();
+    batch = done_batches[$];
+    batch.model.take_in_order();
+    foreach (batch.model.ordered_pool[tile]) begin
+      pool += batch.model.ordered_pool[tile];
+      sat += batch.model.ordered_sat[tile];
+      emitted += batch.model.ordered_emitted[tile];
+    end
+    if (pool != OPEN_OCTANT_POINTS + STRAY_POINTS || batch.model.ordered_pool[POOL_TILE] != pool)
+      fail($sformatf("the pool batch plan is wrong: %0d pool drops predicted", pool));
+    check_trailer(batch, points.size(), batch.model.grid_drops + pool + sat, emitted, "pool batch");
+    $display("drop_counts: pool batch, %s, %0d pool drops, points over %0d cycles", batch.model.describe(), pool,
+             batch.last_cycle - batch.first_cycle + 1);
+    check_snapshot(1'b1);
+    expect_register(REG_DROP_POOL, 32'(pool), "DROP_POOL of the pool batch");
+    expect_register(REG_DROP_SAT, 32'(sat), "DROP_SAT of the pool batch");
   endtask
 
   function automatic vds_setting_t centred(logic [23:0] scale, int shift_x, int shift_y, int shift_z);
@@ -2218,6 +2314,105 @@ module vds_tb;
     end
   endtask
 
+  localparam real RELEASE_DELAY = 0.5;
+  localparam real SETUP_DELAY = 1.5;
+  localparam int WAIT_LIMIT = 4;
+
+  // an access whose setup phase starts now, shortly after a rising edge of pclk, and whose access phase
+  // waits for apb_pready
+  task automatic apb_waited_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit error, output int waits);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : random_word();
+    @(posedge pclk);
+    #(SETUP_DELAY);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) break;
+      if (++waits > WAIT_LIMIT) begin
+        fail($sformatf("apb_pready low for %0d cycles of the access phase of a %s of 0x%03h", waits,
+                       write ? "write" : "read", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    #(SETUP_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // presetn low for four pclk cycles and released 0.5 ns after a rising edge, with the setup phase driven
+  // 1.5 ns after that edge or after a later one
+  task automatic access_at_release(input int delay, input bit write, input logic [11:0] address,
+                                   input logic [31:0] data, output logic [31:0] read_data, output bit error);
+    int waits;
+    string kind = write ? "write" : "read";
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(RELEASE_DELAY);
+    presetn = 1'b0;
+    note_apb_reset();
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    fork
+      #(RELEASE_DELAY) presetn = 1'b1;
+      begin
+        repeat (delay) @(posedge pclk);
+        #(SETUP_DELAY);
+      end
+    join
+    apb_waited_access(write, address, data, read_data, error, waits);
+    apb_busy = 1'b0;
+    $display("apb_release: %s of 0x%03h set up %0d cycles after the release, %0d wait states", kind, address, delay,
+             waits);
+  endtask
+
+  task automatic expect_at_release(input int delay, input logic [11:0] address, input logic [31:0] expected,
+                                   input bit expected_error, input string what);
+    logic [31:0] value;
+    bit error;
+    apb_write(REG_SCALE, {8'd0, WORK_SETTING.scale});
+    access_at_release(delay, 1'b0, address, 32'd0, value, error);
+    if (error !== expected_error || (!expected_error && value !== expected))
+      fail($sformatf("%s, set up %0d cycles after the APB reset: 0x%08h with apb_pslverr %0d, expected %s", what, delay,
+                     value, error, expected_error ? "apb_pslverr 1" : $sformatf("0x%08h", expected)));
+  endtask
+
+  // accesses set up in the first pclk cycle after presetn rises, and one cycle later, with the core idle
+  task automatic test_apb_release();
+    logic [31:0] value;
+    bit error;
+    logic [31:0] origin = random_word();
+    start_or_commit(WORK_SETTING, 40000);
+    wait_quiet();
+
+    for (int delay = 0; delay < 2; delay++) begin
+      expect_at_release(delay, REG_ID, BLOCK_ID, 1'b0, "read of ID");
+      expect_at_release(delay, REG_SCALE, 32'h0001_0000, 1'b0, "read of SCALE");
+      expect_at_release(delay, 12'h040, 32'd0, 1'b1, "read of unlisted 0x040");
+      access_at_release(delay, 1'b1, 12'h040, random_word(), value, error);
+      if (error !== 1'b1)
+        fail($sformatf("write to unlisted 0x040, set up %0d cycles after the APB reset: apb_pslverr 0", delay));
+      access_at_release(delay, 1'b1, REG_ORIGIN_X, origin, value, error);
+      if (error !== 1'b0)
+        fail($sformatf("write to ORIGIN_X, set up %0d cycles after the APB reset: apb_pslverr 1", delay));
+      expect_register(REG_ORIGIN_X, origin, $sformatf("ORIGIN_X written %0d cycles after the APB reset", delay));
+      origin = ~origin;
+    end
+
+    // the core kept its set through the APB resets
+    apb_write(REG_IRQ_ENABLE, 32'hF);
+    irq_enable = 4'hF;
+    queue_small(200);
+    wait_quiet();
+    check_snapshot(1'b1);
+  endtask
+
   // cases from the counterexamples of the tree-update models
 
   // points queued during a core reset, so they follow each other from the first cycle of s_axis_tready
@@ -2338,7 +2533,7 @@ module vds_tb;
     end
     foreach (test_list[index]) begin
       // only these start from whatever state the test before them left
-      if (index > 0 && !(test_list[index] inside {"singletons", "wake", "sleep"}))
+      if (index > 0 && !(test_list[index] inside {"singletons", "wake", "sleep", "apb_release", "drop_counts"}))
         fail($sformatf("test %s must come first in the list %s", test_list[index], test_name));
 
       // each test forks so that it becomes a C++ coroutine of its own, which compiles apart from the others;
@@ -2359,6 +2554,8 @@ module vds_tb;
         "singletons": fork test_singletons(); join
         "wake": fork test_wake(); join
         "sleep": fork test_sleep(); join
+        "apb_release": fork test_apb_release(); join
+        "drop_counts": fork test_drop_counts(); join
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
       wait_quiet();
