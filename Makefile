@@ -3,7 +3,8 @@ LEVELS := vds_tile vds_top
 
 .PHONY: all model bench ci ci-bench ci-flow ci-floorplan ci-early-tile ci-early-top floorplan-check-tile early-top-synth \
   signoff signoff-tile-flow signoff-rtl-checks signoff-top-flow signoff-tile-run signoff-tile-checks \
-  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-run signoff-a1-top handoff handoff-a0 handoff-a1 clean \
+  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-run signoff-a1-top handoff handoff-a0 handoff-a1 \
+  handoff-sdc-test clean \
   $(addprefix bench-,$(LEVELS))
 
 all: ci
@@ -149,12 +150,27 @@ VDS_SIGNOFF_OUT := $(VDS_ROOT_DIR)/build/signoff
 VDS_CORNER_PAIRS := slow:SS typ:TT fast:FF
 vds_pair = $(word $(2),$(subst :, ,$(1)))
 
+# The hand-off SDCs are written from each signed-off database and the
+# parasitics of its sign-off run, one a level, mode and corner, with the port
+# delays as figures, and each is checked against the flow SDC that sign-off
+# judged. Arguments: level, revision, database, sign-off run, and for the top
+# the tile's views.
+VDS_HANDOFF_SDC := $(VDS_ROOT_DIR)/build/handoff-sdc
+vds_kit_liberty = $$($(call vds_orfs,vds_tile) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+vds_handoff_sdc = VDS_HANDOFF_LIBERTY_SS="$(call vds_kit_liberty,SLOW)$(if $(5), $(5)/vds_tile_slow.lib)" \
+  VDS_HANDOFF_LIBERTY_TT="$(call vds_kit_liberty,TYP)$(if $(5), $(5)/vds_tile_typ.lib)" \
+  VDS_HANDOFF_LIBERTY_FF="$(call vds_kit_liberty,FAST)$(if $(5), $(5)/vds_tile_fast.lib)" \
+  VDS_HANDOFF_REPORT=$(4)/report.json VDS_HANDOFF_THREADS=$(VDS_THREADS) \
+  bash $(VDS_ROOT_DIR)/scripts/handoff_sdc.sh $(VDS_HANDOFF_SDC)/$(2) $(1) $(3) $(4)/parasitics
+vds_handoff_sdc_views = $(foreach mode,func shift,$(foreach corner,slow typ fast,\
+  sdc/$(1).$(mode).$(corner).sdc=$(VDS_HANDOFF_SDC)/$(2)/$(1).$(mode).$(corner).sdc))
+
 VDS_HANDOFF_a0 = gds/vds_tile.gds=$(VDS_TILE)/views/vds_tile.gds gds/vds_top.gds=$(VDS_FINAL_TOP)/6_final.gds \
   lef/vds_tile.lef=$(VDS_TILE)/views/vds_tile.lef \
   $(foreach corner,slow typ fast,lib/vds_tile_$(corner).lib=$(VDS_TILE)/views/vds_tile_$(corner).lib) \
   netlist/vds_tile.v=$(VDS_TILE)/views/vds_tile.v netlist/vds_top.v=$(VDS_FINAL_TOP)/6_final.v \
   $(foreach level,$(LEVELS),signoff/$(level).report.json=$(VDS_SIGNOFF_OUT)/$(level)/report.json \
-    $(foreach mode,func shift,sdc/$(level).$(mode).sdc=$(VDS_ROOT_DIR)/flow/sdc/$(level).$(mode).sdc) \
+    $(call vds_handoff_sdc_views,$(level),a0) \
     $(foreach pair,$(VDS_CORNER_PAIRS),spef/$(level)_$(call vds_pair,$(pair),1).spef=$(VDS_SIGNOFF_OUT)/$(level)/parasitics/$(call vds_pair,$(pair),2).spef \
       $(foreach mode,func shift,$(foreach check,setup hold,timing/$(level).$(mode).$(call vds_pair,$(pair),1).$(check).rpt=$(VDS_SIGNOFF_OUT)/$(level)/timing/$(mode)/$(call vds_pair,$(pair),2)/$(check).rpt))) \
     $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)/ir/$(rail).log \
@@ -169,7 +185,7 @@ VDS_HANDOFF_a1 = gds/vds_tile.gds=$(VDS_TILE)/views_a1/vds_tile.gds gds/vds_top.
   $(foreach corner,slow typ fast,lib/vds_tile_$(corner).lib=$(VDS_TILE)/views_a1/vds_tile_$(corner).lib) \
   netlist/vds_tile.v=$(VDS_TILE)/views_a1/vds_tile.v netlist/vds_top.v=$(VDS_FINAL_TOP_A1)/6_final.v \
   $(foreach level,$(LEVELS),signoff/$(level).report.json=$(VDS_SIGNOFF_OUT)/$(level)_a1/report.json \
-    $(foreach mode,func shift,sdc/$(level).$(mode).sdc=$(VDS_ROOT_DIR)/flow/sdc/$(level).$(mode).sdc) \
+    $(call vds_handoff_sdc_views,$(level),a1) \
     $(foreach pair,$(VDS_CORNER_PAIRS),spef/$(level)_$(call vds_pair,$(pair),1).spef=$(VDS_SIGNOFF_OUT)/$(level)_a1/parasitics/$(call vds_pair,$(pair),2).spef \
       $(foreach mode,func shift,$(foreach check,setup hold,timing/$(level).$(mode).$(call vds_pair,$(pair),1).$(check).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/timing/$(mode)/$(call vds_pair,$(pair),2)/$(check).rpt))) \
     $(foreach rail,VDD VSS,ir/$(level).$(rail).rpt=$(VDS_SIGNOFF_OUT)/$(level)_a1/ir/$(rail).log \
@@ -179,9 +195,20 @@ VDS_HANDOFF_a1 = gds/vds_tile.gds=$(VDS_TILE)/views_a1/vds_tile.gds gds/vds_top.
 handoff: handoff-a0 handoff-a1
 
 handoff-a0:
+	$(call vds_handoff_sdc,vds_tile,a0,$(VDS_FINAL_TILE)/6_final.odb,$(VDS_SIGNOFF_OUT)/vds_tile)
+	$(call vds_handoff_sdc,vds_top,a0,$(VDS_FINAL_TOP)/6_final.odb,$(VDS_SIGNOFF_OUT)/vds_top,$(VDS_TILE)/views)
 	bash $(VDS_ROOT_DIR)/scripts/handoff.sh $(VDS_HANDOFF)/a0 $(VDS_HANDOFF_a0)
 handoff-a1:
+	$(call vds_handoff_sdc,vds_tile,a1,$(VDS_TILE_A1)/6_final.odb,$(VDS_SIGNOFF_OUT)/vds_tile_a1)
+	$(call vds_handoff_sdc,vds_top,a1,$(VDS_FINAL_TOP_A1)/6_final.odb,$(VDS_SIGNOFF_OUT)/vds_top_a1,$(VDS_TILE_A1_VIEWS))
 	bash $(VDS_ROOT_DIR)/scripts/handoff.sh $(VDS_HANDOFF)/a1 $(VDS_HANDOFF_a1)
+
+# the hand-off SDC check on the tile after its clock tree, with placement
+# parasitics unless a SPEF is named
+handoff-sdc-test:
+	VDS_CHECK_ODB=$(VDS_CLOCK_TILE_DB) VDS_CHECK_SPEF=$(or $(VDS_CLOCK_TILE_SPEF),estimate) \
+	  VDS_HANDOFF_LIBERTY_SS="$(call vds_kit_liberty,SLOW)" VDS_HANDOFF_THREADS=$(VDS_THREADS) \
+	  bash $(VDS_ROOT_DIR)/tests/handoff_sdc/run.sh
 
 clean:
 	rm -rf build/*

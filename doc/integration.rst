@@ -11,11 +11,13 @@ Hand-off views
 --------------
 
 ``make signoff`` builds both levels from the repository and judges them, and
-``make handoff`` then copies their views into ``build/handoff/a0`` (revision
-A1 goes to ``build/handoff/a1``). Nothing is rebuilt by the hand-off, and no
-view is kept in the repository. The views of ``vds_top`` are those of the
-database that its sign-off configuration names. The tile's views are those of
-the routed tile after its ECO round, which is also what the top integrates.
+``make handoff`` then gathers their views in ``build/handoff/a0`` (revision
+A1 goes to ``build/handoff/a1``). Layouts, models and reports are copied, and
+the constraints are written from the signed-off databases as described below.
+Nothing is rebuilt by the hand-off, and no view is kept in the repository.
+The views of ``vds_top`` are those of the database that its sign-off
+configuration names. The tile's views are those of the routed tile after its
+ECO round, which is also what the top integrates.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +47,9 @@ the routed tile after its ECO round, which is also what the top integrates.
      - parasitics of each level, one file a corner
      - slow, typ, fast
      -
-   * - ``sdc/LEVEL.MODE.sdc``
-     - constraints of each level
-     -
+   * - ``sdc/LEVEL.MODE.CORNER.sdc``
+     - constraints of each level, each file standing alone
+     - slow, typ, fast
      - ``func``, ``shift``
    * - ``timing/LEVEL.MODE.CORNER.setup.rpt``, ``.hold.rpt``
      - worst setup and hold paths of each level alone
@@ -85,6 +87,34 @@ early by 0.88 and late by the common 1.05; an SoC that reads the views
 needs the same early derate, or its hold across the tile's outputs reads up
 to 23 ps better than the silicon's.
 
+The constraints are one SDC file for each level, mode and corner, twelve in
+each hand-off. Each stands alone: it sources no other file and reads no
+variable. The flow's own SDC files give every port budget against the mean
+arrival of the clock at the block's registers, which the sign-off timer finds
+on the database while it reads them, as the clock pin of the register nearest
+that mean (a reference pin). In the hand-off files each of these port delays
+is a plain figure against the clock at its port. For an input it is the
+budget plus the reference register's clock arrival at that corner, late for
+``-max`` and early for ``-min``, as the timer takes them, and for an output
+the budget less that arrival. A comment above each clock's port delays gives
+the mean arrival, the reference register and its two arrivals. Clocks,
+uncertainty, loads, drivers, derates, exceptions and case analysis are those
+of the flow's files, including the driver on the clock port that only the
+tile's timing views leave out.
+
+The figures hold for the signed-off database with propagated clocks and the
+extracted parasitics of its sign-off run at the same corner, and they change
+whenever the block's clock tree does. Each file is written in a timing
+session of its own with one corner loaded, since OpenSTA mixes the clock
+latencies of several loaded corners. Before the hand-off, every file is
+checked on its database: the database is timed once with the flow's SDC, read
+as sign-off reads it, and once with the hand-off file alone. The worst setup
+and hold slack of the paths from each input and to each output, of each port
+group (the inputs and the outputs of each clock) and of each path group must
+agree within 0.5 ps. The hand-off stops on a file that fails, and also when
+the database, a flow SDC or a timing view of the tile is not the file that
+the level's sign-off run judged.
+
 ``MANIFEST.txt`` lists every file with its checksum and source, and the
 verdict of each level's sign-off run. The hand-off stops when a file that a
 sign-off run judged (a layout, an abstract, a timing model or an SDC) has
@@ -104,12 +134,13 @@ layout for them, and the SoC merges their layout.
 The flow writes no abstract or timing model of ``vds_top`` yet, so the
 hand-off has neither.
 
-The A1 hand-off (``build/handoff/a1``) has the same files, with the A1
-tile's layout, abstract, timing models and netlist, the A1 top's GDS, and the
+The A1 hand-off (``build/handoff/a1``) has the same files, with the A1 tile's
+layout, abstract, timing models and netlist, the A1 top's GDS, and the
 reports of the A1 sign-off runs. The A1 top's netlist and parasitics are the
-A0 top's, which A1 keeps. It adds ``xor/LEVEL.txt``, the layer XOR of each
-level's A1 GDS against A0, and has no flat timing log, since the flat timing
-script is not run on A1.
+A0 top's, which A1 keeps. Its SDC files are written from the A1 databases and
+the parasitics of the A1 sign-off runs. It adds ``xor/LEVEL.txt``, the layer
+XOR of each level's A1 GDS against A0, and has no flat timing log, since the
+flat timing script is not run on A1.
 
 Placement and power
 -------------------
@@ -144,9 +175,10 @@ The port budgets count from the mean arrival of the clock at the port
 registers, so the block's clock insertion delay is not charged to them: 600
 ps of input and output delay on the west stream, 550 ps on the east stream,
 4.0 ns on APB and ``irq``. The SoC clock tree must therefore be balanced to
-the block's insertion delay at its stream port registers, which the routed
-top's timing view gives. Each stream interface's registers stand in one group
-near their edge on one branch of the tree.
+the block's insertion delay at its stream port registers. The comments of the
+hand-off SDC files give the mean arrival of each clock at the block's
+registers at each corner. Each stream interface's registers stand in one
+group near their edge on one branch of the tree.
 
 Resets
 ------

@@ -166,7 +166,7 @@ bench-probe:
 
 # failing-input tests of the checks above
 checks-test: scan-sim-test reset-4state-test slvt-share-test clock-tree-test flat-timing-test idle-power-test rtl-freeze-test \
-  bench-probe-test feed-points-test
+  bench-probe-test feed-points-test handoff-sdc-test
 bench-probe-test:
 	bash $(VDS_ROOT_DIR)/tests/bench_probe/run.sh
 rtl-freeze-test:

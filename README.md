@@ -181,7 +181,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
 | `make checks-a1` | the spare gates of each A1 change (at most 30, and no cell added, removed, moved or resized) and the layer XOR of the A1 tile against A0, with their failing-input tests |
 | `make signoff` | both levels of A0 and A1 from an empty `build/` to GDS, their `signoff run` and every own check on the final databases, side by side in four groups, with a summary and the wall time of each step in `build/signoff-times.txt` |
-| `make handoff` | the hand-off views of both levels, copied into `build/handoff/a0` and, for revision A1, `build/handoff/a1` |
+| `make handoff` | the hand-off views of both levels, copied into `build/handoff/a0` and, for revision A1, `build/handoff/a1`, with SDC files that stand alone (one a level, mode and corner, the port delays as figures of the signed-off database), each checked against the flow's SDC on that database |
 | `make feed-points`, `make feed-points-check` | the top's feed points for the drop analysis, from its M9 straps, and the check that the committed ones match the built grid |
 | `make spare-check-tile`, `make spare-check-top` | spare cells of each level: area share, kinds, ties, chains and spread |
 | `make a1-rtl`, `make a1-wake`, `make a1-bench-probe`, `make a1-test` | revision A1's RTL (the patch in `eco/a1` on a copy), its wake bench, the probe build on it, and the patch's failing-input tests |
