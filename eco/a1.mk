@@ -23,7 +23,8 @@ a1-rtl:
 	@echo "a1-rtl PASS: $(VDS_A1_DIR)/rtl"
 
 # Wake of the root gate on the tile alone, also after the gate has closed
-# inside an open batch, and the end-beat count of a batch with one singleton.
+# inside an open batch, and the records and end-beat drops of a batch with one
+# singleton.
 # The requirement on the wake is two cycles.
 VDS_A1_WAKE_LIMIT := 2
 a1-wake: a1-rtl

@@ -53,7 +53,7 @@ while IFS= read -r line; do
       [[ $line =~ ^A1WAKE\ wake\ (idle|batch|marker)\ ([0-9]+)$ ]] || fail "unparsed line '$line'"
       wakes+=("${BASH_REMATCH[1]} ${BASH_REMATCH[2]}") ;;
     "A1WAKE batch "*)
-      [[ $line =~ ^A1WAKE\ batch\ records\ ([0-9]+)\ count\ ([0-9]+)$ ]] || fail "unparsed line '$line'"
+      [[ $line =~ ^A1WAKE\ batch\ records\ ([0-9]+)\ drops\ ([0-9]+)$ ]] || fail "unparsed line '$line'"
       records="${BASH_REMATCH[1]} ${BASH_REMATCH[2]}" ;;
     A1WAKE*) fail "unparsed line '$line'" ;;
   esac
@@ -68,8 +68,8 @@ for wake in "${wakes[@]}"; do
 done
 summary="wake $(printf '%s, ' "${wakes[@]}")worst $worst of at most $limit cycles"
 
-# one voxel of two points and one singleton give one record, counted once
-read -r emitted counted <<< "$records"
-[ "$emitted" = 1 ] && [ "$counted" = 1 ] || fail "$summary; $emitted records and an end-beat count of $counted, not 1 and 1"
+# one voxel of two points and one singleton give one record and no drop
+read -r emitted dropped <<< "$records"
+[ "$emitted" = 1 ] && [ "$dropped" = 0 ] || fail "$summary; $emitted records and $dropped drops in the end beat, not 1 and 0"
 [ "$worst" -le "$limit" ] || fail "$summary"
-echo "a1-wake PASS: $summary; one record and an end-beat count of 1"
+echo "a1-wake PASS: $summary; one record and no drop in the end beat"

@@ -14,7 +14,7 @@ module vds_a1_wake_tb;
   wire         pt_ready;
   wire         vx_valid;
   wire         vx_last;
-  wire [60:0]  vx_data;
+  wire [63:0]  vx_data;
   wire         st_ready;
   wire         st_pool;
   wire         st_sat;
@@ -48,13 +48,13 @@ module vds_a1_wake_tb;
   int boot_credits = 8;
   int records = 0;
   int last_beats = 0;
-  int last_count = -1;
+  longint last_drops = -1;
 
   always @(posedge clk) begin
     if (pt_ready) returned <= returned + 1;
     if (vx_valid && vx_last) begin
       last_beats <= last_beats + 1;
-      last_count <= vx_data[15:0];
+      last_drops <= longint'(vx_data[31:0]) + longint'(vx_data[63:32]);
     end else if (vx_valid) begin
       records <= records + 1;
     end
@@ -140,7 +140,7 @@ module vds_a1_wake_tb;
       $display("A1WAKE FAIL %0d walk-end beats", last_beats);
       $finish;
     end
-    $display("A1WAKE batch records %0d count %0d", records, last_count);
+    $display("A1WAKE batch records %0d drops %0d", records, last_drops);
     $finish;
   end
 

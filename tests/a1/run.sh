@@ -61,6 +61,6 @@ source_copy singles
 cp "$out/clean/rtl/"*.v "$out/singles/"
 sed -i 's/(record_take \&\& !record_single)/(record_take)/' "$out/singles/vds_tile.v"
 cmp -s "$out/clean/rtl/vds_tile.v" "$out/singles/vds_tile.v" && { echo "FAIL singles: the filter was not found"; exit 1; }
-expect singles_wake fail "2 records and an end-beat count of 2" wake singles "$out/singles"
+expect singles_wake fail "2 records and 0 drops in the end beat" wake singles "$out/singles"
 
 exit $failed
