@@ -45,8 +45,7 @@ VDS_TOP_A1_IN = $(VDS_TOP_A1_START_IN) $(VDS_TILE)/stamps/a1_views.sha256
 # the tile's settings on the patched copy of the RTL and a work folder of its
 # own, so the A0 results stay as they are.
 VDS_TILE_A1_SYNTH := $(VDS_FLOW_BUILD)/vds_tile_a1
-VDS_TILE_A1_SYNTH_IN = $(VDS_ROOT_DIR)/designs/vds_tile_a1.json $(VDS_A1_RTL_PATCH) \
-  $(filter-out $(VDS_ROOT_DIR)/designs/vds_tile.json,$(VDS_TILE_SYNTH_IN))
+VDS_TILE_A1_SYNTH_IN = $(VDS_A1_RTL_PATCH) $(VDS_TILE_SYNTH_IN)
 vds_a1_synth_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(VDS_ROOT_DIR)/flow/vds_tile/config.mk WORK_HOME=$(VDS_TILE_A1_SYNTH) \
   NUM_CORES=$(VDS_THREADS) VDS_DESIGN_JSON=$(VDS_ROOT_DIR)/designs/vds_tile_a1.json

@@ -29,7 +29,9 @@ vds_rtl = $(call vds_files,$(call vds_json,$(1)))
 
 # A stage reruns when the sha256 sums of its inputs change, not their dates.
 # The sum file also holds the settings given here, and is rewritten only when
-# its content differs.
+# its content differs. Synthesis takes only the source list from a design
+# list, and the sums name those sources in order, so the list's other entries
+# (the bench's runs) do not enter them.
 define vds_sums
 	@mkdir -p $(@D)
 	@cd $(VDS_ROOT_DIR) && { sha256sum $(patsubst $(VDS_ROOT_DIR)/%,%,$(1)); echo 'DONT_USE_CELLS $(VDS_DONT_USE) / $(VDS_SYNTH_DONT_USE)'; $(if $(2),echo '$(2)';) } > $@.new
@@ -43,7 +45,7 @@ VDS_TOP_RESULTS := $(call vds_results,vds_top)
 VDS_SCRIPTS := $(VDS_ROOT_DIR)/flow/scripts
 
 # tile inputs by stage
-VDS_TILE_SYNTH_IN = $(VDS_ROOT_DIR)/designs/vds_tile.json $(call vds_rtl,vds_tile) \
+VDS_TILE_SYNTH_IN = $(call vds_rtl,vds_tile) \
   $(VDS_ROOT_DIR)/flow/vds_tile/config.mk \
   $(VDS_ROOT_DIR)/flow/sdc/vds_tile.func.sdc $(VDS_SCRIPTS)/report_stage.tcl
 VDS_TILE_FLOORPLAN_IN = $(VDS_TILE)/stamps/synth.sha256 \
@@ -93,7 +95,7 @@ endif
 vds_top_orfs = $(call vds_orfs,vds_top) VDS_TILE_VIEWS=$(VDS_TILE_VIEWS) VDS_TILE_INSERTION=$(VDS_TILE_INSERTION) SKIP_REPORT_METRICS=1
 
 # top inputs by stage
-VDS_TOP_SYNTH_IN = $(VDS_TILE_VIEWS_IN) $(VDS_TOP_JSON) \
+VDS_TOP_SYNTH_IN = $(VDS_TILE_VIEWS_IN) \
   $(call vds_rtl,vds_top) $(VDS_ROOT_DIR)/flow/vds_top/config.mk \
   $(VDS_ROOT_DIR)/flow/sdc/vds_top.func.sdc $(VDS_SCRIPTS)/report_stage.tcl
 VDS_TOP_PLACE_IN = $(VDS_TOP)/stamps/synth.sha256 \
