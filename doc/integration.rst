@@ -115,6 +115,15 @@ agree within 0.5 ps. The hand-off stops on a file that fails, and also when
 the database, a flow SDC or a timing view of the tile is not the file that
 the level's sign-off run judged.
 
+OpenSTA leaves out the reference pin of an output delay on a path that ends
+under ``set_max_delay`` or ``set_min_delay``, so sign-off times such a path
+against the budget alone, while the hand-off files, which hold the arrival in
+the figure, give it the reference register's arrival as extra room (late for
+setup, early for hold). In the top, a reset input's path to an output in the
+``shift`` mode is such a path. The check takes sign-off's figure of each with
+that arrival added, and an SoC that needs sign-off's figure for one of them
+takes the arrival off.
+
 ``MANIFEST.txt`` lists every file with its checksum and source, and the
 verdict of each level's sign-off run. The hand-off stops when a file that a
 sign-off run judged (a layout, an abstract, a timing model or an SDC) has

@@ -108,3 +108,104 @@ proc finish_constraints {} {
   sta::set_gated_clk_checks_enabled 1
   read_parasitics
 }
+
+# port delays as the flow SDC sets them
+# Each call is kept with its line in the SDC, its clock, reference pin, delay
+# and ports.
+set port_delays {}
+proc record_port_delay {command arguments frame} {
+  if {[dict get $frame type] ne "source" || [file normalize [dict get $frame file]] ne $::watched_sdc} {
+    if {[lsearch -exact $arguments -reference_pin] >= 0} { fail "$command with a reference pin outside the flow SDC" }
+    return
+  }
+  set call [dict create command $command line [dict get $frame line] clock "" reference "" sides {} delay ""]
+  set positional {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -clock { dict set call clock [get_name [get_clocks [lindex $arguments [incr index]]]] }
+      -reference_pin {
+        set pin [lindex $arguments [incr index]]
+        if {[catch {get_full_name $pin}]} { set pin [get_pins $pin] }
+        dict set call reference $pin
+      }
+      -max - -min { dict lappend call sides [string range $word 1 end] }
+      -rise - -fall - -add_delay {}
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          fail "$command at line [dict get $frame line]: option $word is not handled"
+        }
+        lappend positional $word
+      }
+    }
+  }
+  if {[llength $positional] != 2 || ![string is double -strict [lindex $positional 0]]} {
+    fail "$command at line [dict get $frame line]: no delay and ports in '$arguments'"
+  }
+  dict set call delay [lindex $positional 0]
+  set ports {}
+  foreach object [lindex $positional 1] {
+    if {[catch {get_full_name $object} name]} {
+      foreach port [get_ports $object] { lappend ports [get_full_name $port] }
+    } else {
+      lappend ports $name
+    }
+  }
+  dict set call ports $ports
+  if {![llength [dict get $call sides]]} { dict set call sides {max min} }
+  lappend ::port_delays $call
+}
+
+proc watch_port_delays {file} {
+  set ::watched_sdc [file normalize $file]
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::handoff_$command
+    proc ::$command {args} [format {
+      record_port_delay %1$s $args [info frame -1]
+      uplevel 1 [list ::handoff_%1$s {*}$args]
+    } $command]
+  }
+}
+
+# Arrival of the clock's rising edge at a reference pin, early (min) and late
+# (max), in the session's unit.
+proc reference_arrival {pin clock side} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge_time [[sta::find_clock $clock] time rise]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock} continue
+    if {$mark ne "^"} { fail "[get_full_name $pin] sees the falling edge of $clock" }
+    set time [expr {[$path arrival] - $edge_time}]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} { set found $time }
+  }
+  $paths finish
+  if {$found eq ""} { fail "no propagated arrival of $clock at [get_full_name $pin]" }
+  return [sta::time_sta_ui $found]
+}
+
+# The reference register of each clock's port delays, with its arrivals and
+# the clock's mean arrival.
+proc clock_references {} {
+  # arrivals are searched only when a slack is asked for
+  sta::worst_slack_cmd max
+  set references {}
+  foreach call $::port_delays {
+    set pin [dict get $call reference]
+    if {$pin eq ""} continue
+    set clock [dict get $call clock]
+    if {$clock eq ""} { fail "a delay at line [dict get $call line] has a reference pin and no clock" }
+    set name [get_full_name $pin]
+    if {[dict exists $references $clock]} {
+      if {[dict get $references $clock name] ne $name} {
+        fail "$clock is referred to two registers, [dict get $references $clock name] and $name"
+      }
+      continue
+    }
+    dict set references $clock [dict create name $name early [reference_arrival $pin $clock min] \
+      late [reference_arrival $pin $clock max] mean [mean_clock_arrival $clock]]
+  }
+  return $references
+}

@@ -85,6 +85,24 @@ else
   fi
 fi
 
+# port delays against the mean arrival instead of the reference register's
+# early and late arrivals
+awk '
+  /^# core_clk at SS: mean arrival/ { mean = $7 }
+  /^# reference register .*: [0-9.]* ps early, [0-9.]* ps late$/ { early = $(NF-5); late = $(NF-2) }
+  /^set_input_delay -clock core_clk -max / { $5 = sprintf("%.2f", $5 - late + mean) }
+  /^set_input_delay -clock core_clk -min / { $5 = sprintf("%.2f", $5 - early + mean) }
+  /^set_output_delay -clock core_clk -max / { $5 = sprintf("%.2f", $5 + late - mean) }
+  /^set_output_delay -clock core_clk -min / { $5 = sprintf("%.2f", $5 + early - mean) }
+  { print }' "$out/vds_tile.func.slow.sdc" > "$out/mean.sdc"
+if [ "$(grep -c '^set_\(in\|out\)put_delay' "$out/mean.sdc")" != 4 ] || cmp -s "$out/vds_tile.func.slow.sdc" "$out/mean.sdc"; then
+  echo "FAIL mean: the port delays were not rewritten"
+  failed=1
+else
+  handoff_session mean "$out/mean.sdc" "$out/built.flow.figures"
+  expect_fail mean $? "[0-9]* figures differ by more than 0.5 ps"
+fi
+
 # a figure line that the comparison cannot read
 { cat "$out/built.flow.figures"; echo "port input pt_valid core_clk setup fast"; } > "$out/unread.reference"
 handoff_session unread "$out/vds_tile.func.slow.sdc" "$out/unread.reference"
