@@ -88,10 +88,15 @@ First round
        corner the read takes about 315 ps, and 848 inputs per tile need hold
        buffers at the fast corner.
      - low
-     - The node step is designed to the scaled figures and the hold buffers
-       are in the cell estimate. Figures that rest on the typical view are
-       estimates.
-     - tile trial placement at the slow corner (the SRAM path is not among the twenty worst)
+     - The tile's constraints derate the memories' late read and their
+       checks by 1.445 at every corner, which gives 315 ps of read and 72 ps
+       of setup, and the node step meets them. The hold buffers are in the
+       cell estimate. Figures that rest on the typical view are estimates.
+     - ``make memory-paths-tile`` on the routed tile of run tile-eco-8 at the
+       slow corner (run signoff-run-1): read 315.0 ps, worst setup slack
+       +16.6 ps from a memory read (into the write-back table); setup check
+       72.3 ps, worst +0.6 ps into a memory input (node bank 0's address);
+       sign-off slack of that tile passes (signoff-run-1)
    * - DR10
      - The top registers' clock latency was charged against the stream port
        budgets.

@@ -131,8 +131,10 @@ changed since that run, so that a stage rebuilt later cannot be handed off
 under an earlier verdict.
 
 The memories are ``fakeram_256x128`` and ``fakeram_256x64`` of the ASAP7 kit.
-Their Liberty has one timing view, the typical one, which serves every corner
-with a derate of 10% early and late (5% for every other cell and net). Every
+Their Liberty has one timing view, the typical one (218 ps read, 50 ps setup),
+which serves every corner. It is derated by 10% early, and late its read and
+its checks are scaled to the slow-corner figures of 315 ps and 72 ps (1.445),
+while every other cell and net takes 5%. Every
 figure that rests on a memory path is therefore an estimate: the tile's
 timing models, the timing reports and flat timing of both levels, and the
 clock insertion delay of the tile. Their power is the assumed figure given

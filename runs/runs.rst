@@ -4,8 +4,10 @@ Runs
 One row per run that decided something. Slack is setup slack at the slow
 corner (SS, 0.63 V, 100 C), with ideal clocks up to placement and propagated
 clocks after the clock tree. Memory timing rests on the typical-only SRAM
-view with a 10% derate, and the top reads the placed tile's views, so every
-slack here is an estimate. Overflow is the global router's final figure.
+view, derated by 10% up to Release 1.1 and, from the runs of
+runs/closure_9.rst on, by 10% early and 1.445 late on its read and checks
+(315 ps and 72 ps), and the top reads the placed tile's views, so every slack
+here is an estimate. Overflow is the global router's final figure.
 
 .. list-table::
    :header-rows: 1
