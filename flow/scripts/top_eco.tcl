@@ -290,7 +290,15 @@ if {[llength $moved] > 0} {
   utl::report [format "corridor repeaters moved by legalization: median %.1f um, largest %.1f um" \
     [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
 }
-check_placement
+
+# The legalizer can leave a new cell over a held one (two overlaps on the top
+# of run signoff-run-1, DPL-0033). The cells are then legalized again with
+# none held, and the nets of every cell that moves are rerouted below.
+if {[catch {check_placement -verbose} message]} {
+  utl::report "placement check after the held legalization: $message; legalizing again with no cell held"
+  detailed_placement -max_displacement $::env(VDS_LEGAL_REACH)
+  check_placement -verbose
+}
 
 # cells and nets that the edits changed
 set changed_cells {}
