@@ -94,9 +94,13 @@ clock-tree: clock-tree-tile clock-tree-top
 clock-tree-tile:
 	@mkdir -p $(VDS_CHECK_OUT)
 	@failed=0; $(foreach corner,$(VDS_CLOCK_CORNERS),$(call vds_clock,vds_tile,$(call vds_orfs,vds_tile),$(corner),$(VDS_CLOCK_TILE_DB),$(VDS_CLOCK_TILE_SDC),$(VDS_CLOCK_TILE_SPEF),core_clk,VDS_CLOCK_WIRE_LAYER=M5)) exit $$failed
+# The top is also timed at the typical corner, whose libraries its flow
+# configuration leaves out, for the insertion delay at its port registers
+# that the integration notes give at each corner.
+VDS_CLOCK_TOP_TYP := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(VDS_TILE_VIEWS)/vds_tile_typ.lib'
 clock-tree-top:
 	@mkdir -p $(VDS_CHECK_OUT)
-	@failed=0; $(foreach corner,$(VDS_CLOCK_CORNERS),$(call vds_clock,vds_top,$(vds_top_orfs),$(corner),$(VDS_CLOCK_TOP_DB),$(VDS_CLOCK_TOP_SDC),$(VDS_CLOCK_TOP_SPEF),core_clk apb_clk,)) exit $$failed
+	@failed=0; $(foreach corner,slow typ fast,$(call vds_clock,vds_top,$(vds_top_orfs),$(corner),$(VDS_CLOCK_TOP_DB),$(VDS_CLOCK_TOP_SDC),$(VDS_CLOCK_TOP_SPEF),core_clk apb_clk,$(if $(filter typ,$(corner)),$(VDS_CLOCK_TOP_TYP)))) exit $$failed
 
 # flat timing of both routed levels, one corner and one mode a run
 # The tile's netlist and its extracted parasitics come from its hand-off views,
