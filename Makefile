@@ -3,7 +3,8 @@ LEVELS := vds_tile vds_top
 
 .PHONY: all model bench ci ci-bench ci-flow ci-floorplan ci-early-tile ci-early-top floorplan-check-tile early-top-synth \
   signoff signoff-tile-flow signoff-rtl-checks signoff-top-flow signoff-tile-run signoff-tile-checks \
-  signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile signoff-a1-tile-checks signoff-a1-tile-run \
+  signoff-top-eco signoff-top-run signoff-top-checks signoff-top-flat-timing signoff-top-idle-power signoff-a1-tile \
+  signoff-a1-tile-checks signoff-a1-tile-run \
   signoff-a1-top-flow signoff-a1-top signoff-a1-top-checks signoff-a1-flat-timing handoff handoff-a0 handoff-a1 \
   handoff-sdc-test clean \
   $(addprefix bench-,$(LEVELS))
@@ -91,7 +92,7 @@ VDS_SIGNOFF_STAGE_eco := top-eco
 VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error no top stage writes variant '$(VDS_VARIANT_vds_top)' of signoff/vds_top.toml))
 
 VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile memory-paths-tile spare-check-tile idle-power-tile
-VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top $(VDS_FLAT_RUNS) idle-power-top
+VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tree-top spare-check-top
 
 # Revision A1: its tile ECO, views and checks run beside the A0 top's flow,
 # and its tile's sign-off and the A1 top, which is the final A0 top with the
@@ -109,14 +110,15 @@ VDS_SIGNOFF_A1_TILE_CHECKS := scan-sim-tile-a1 idle-power-tile-a1
 VDS_SIGNOFF_A1_TOP_CHECKS := idle-power-top-a1 scan-sim-top-a1
 
 VDS_SIGNOFF_STEPS = tile-flow reset-4state reset-4state-a1 top-flow signoff-vds_tile $(VDS_SIGNOFF_TILE_CHECKS) \
-  $(VDS_SIGNOFF_A1_TILE) $(VDS_SIGNOFF_A1_TILE_CHECKS) top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) \
+  $(VDS_SIGNOFF_A1_TILE) $(VDS_SIGNOFF_A1_TILE_CHECKS) top-eco signoff-vds_top floorplan-check $(VDS_SIGNOFF_TOP_CHECKS) $(VDS_FLAT_RUNS) idle-power-top \
   signoff-vds_tile_a1 top-a1 a1-xor-top signoff-vds_top_a1 $(VDS_SIGNOFF_A1_TOP_CHECKS) $(VDS_FLAT_RUNS_A1)
 
 signoff:
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh begin
 	-$(MAKE) -j 2 $(if $(VDS_DRY),-O) signoff-tile-flow signoff-rtl-checks
 	-$(MAKE) -j 4 $(if $(VDS_DRY),-O) signoff-top-flow signoff-tile-run signoff-tile-checks signoff-a1-tile signoff-a1-tile-checks
-	-$(MAKE) -j 5 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-a1-tile-run signoff-a1-top \
+	-$(MAKE) -j 7 $(if $(VDS_DRY),-O) signoff-top-eco signoff-top-run signoff-top-checks signoff-top-flat-timing \
+	  signoff-top-idle-power signoff-a1-tile-run signoff-a1-top \
 	  signoff-a1-top-checks signoff-a1-flat-timing
 	bash $(VDS_ROOT_DIR)/scripts/signoff_step.sh summary $(VDS_SIGNOFF_STEPS)
 
@@ -143,6 +145,12 @@ signoff-top-checks:
 	@$(call vds_step,floorplan-check,top-flow,,$(MAKE) -j1 -o $(VDS_TILE)/stamps/place.done \
 	  -o $(VDS_TOP)/stamps/place.done floorplan-check)
 	@$(foreach check,$(VDS_SIGNOFF_TOP_CHECKS),$(call vds_step,$(check),top-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
+# The top's flat timing runs and its idle power stand in chains of their own
+# beside the other checks, since each chain takes about as long as the rest.
+signoff-top-flat-timing:
+	@$(foreach check,$(VDS_FLAT_RUNS),$(call vds_step,$(check),top-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
+signoff-top-idle-power:
+	@$(call vds_step,idle-power-top,top-flow,,$(MAKE) -j1 idle-power-top $(VDS_FINAL_CHECKS))
 
 signoff-a1-tile:
 	@$(foreach target,$(VDS_SIGNOFF_A1_TILE),$(call vds_step,$(target),tile-flow,,$(MAKE) -j1 \
