@@ -103,7 +103,7 @@ First round
      - not a fault
      - Budgets count from the mean clock arrival at the port registers. Each
        interface's registers sit on one branch near their edge.
-     - sign-off at the top on run top-eco-7 (release run top-release-3, SIGNOFF PASS): the clocks check passes (port registers within 35.1 ps of their mean arrival at SS, limit 62.5 ps) and the sdc check passes on the budgets counted from that mean; on top-route-10 it was 34.7 ps
+     - sign-off at the top on run top-eco-7 (release run top-release-3, SIGNOFF PASS): the clocks check passes (port registers within 35.1 ps of their mean arrival at SS, limit 62.5 ps) and the sdc check passes on the budgets counted from that mean; on top-route-10 it was 34.7 ps. On the mended top of run top-eco-9, with no register waived (run signoff-run-1), the clocks check fails: two west stream registers (``u_quant/spare_data``) stand 66.9 ps after the mean at SS
 
 Second round
 ------------

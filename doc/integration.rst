@@ -186,10 +186,26 @@ The port budgets count from the mean arrival of the clock at the port
 registers, so the block's clock insertion delay is not charged to them: 600
 ps of input and output delay on the west stream, 550 ps on the east stream,
 4.0 ns on APB and ``irq``. The SoC clock tree must therefore be balanced to
-the block's insertion delay at its stream port registers. The comments of the
-hand-off SDC files give the mean arrival of each clock at the block's
-registers at each corner. Each stream interface's registers stand in one
-group near their edge on one branch of the tree.
+the block's insertion delay at its stream port registers. Each stream
+interface's registers stand in one group near their edge on one branch of
+the tree. The table gives the late arrival of ``core_clk`` at those
+registers from the ``clk`` port, with the flow's extracted parasitics, on
+the routed top of run top-eco-9 (``make clock-tree-top`` in run
+signoff-run-1). That top does not yet pass sign-off, whose port-skew limit
+two of its west stream registers miss by 4.4 ps at the slow corner, so the
+figures will change with the top that does.
+
+=======  ===================================  ===================================
+corner   west stream registers (223), ps      east stream registers (117), ps
+=======  ===================================  ===================================
+SS       854.8 mean, 840.7 to 934.1           869.5 mean, 866.7 to 891.4
+TT       657.7 mean, 643.0 to 717.3           666.7 mean, 664.7 to 680.0
+FF       542.4 mean, 504.1 to 591.4           547.3 mean, 545.8 to 554.9
+=======  ===================================  ===================================
+
+The comments of the hand-off SDC files give the mean arrival of each clock
+at all of the block's registers at each corner, which the port budgets count
+from.
 
 Resets
 ------

@@ -832,6 +832,106 @@ here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_8`
+   * - tile-derate-1
+     - vds_tile
+     - Release 1.1 RTL with the memories derated to 315 ps read and 72 ps setup, to the clock tree, in a build of its own
+     - +11.4
+     - 0
+     - +5.2
+     - 
+     - 
+     - 
+     - :doc:`closure_9`
+   * - tile-route-7
+     - vds_tile
+     - mended RTL (commit a45bdf8), floorplan to detailed route from an empty build, 1 h 36 min to the views with its ECO round; 0 violations after detailed route
+     - -28.1
+     - -250.2
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`closure_9`
+   * - tile-eco-8
+     - vds_tile
+     - ECO round on tile-route-7 (variant eco), the tile of signoff-run-1; sign-off signoff-vds_tile: SIGNOFF PASS, 28 checks, 24 minutes at -j 4; memory reads +16.6 ps, memory inputs +0.6 ps at SS
+     - +0.6
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 5,886.9
+     - :doc:`closure_9`
+   * - top-placed-1
+     - vds_top
+     - mended RTL on the placed tile's abstract, to the clock tree: stopped by DPL-0036 on two crossing buffers over tile 3
+     - -76.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_9`
+   * - top-placed-2
+     - vds_top
+     - top-placed-1 with the 60 um legalizer reach after placement, to global routing
+     - +6.7
+     - 0
+     - +13.6
+     - 0
+     - not routed
+     - 
+     - :doc:`closure_9`
+   * - fn-top-1
+     - vds_top
+     - function checks of commit 308f663 (``--only lock,design,bench,coverage,mutants -j 4``): bench 16 of 16, coverage, mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_9`
+   * - ci-clone-7
+     - both
+     - ``.ci/run`` from a fresh clone of commit b69ba68, empty HOME, lock beside, beside the top's detailed route: pass in 17 minutes (tile mutants 365 s, top 788 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_9`
+   * - top-route-13
+     - vds_top
+     - mended top on the views of tile-eco-8, synthesis to GDS in signoff-run-1 (1 h 20 min); global routing +39.4 ps, hold +12.3 ps, no overflow; 0 violations after detailed route
+     - +32.6
+     - 0
+     - -10.5
+     - 0
+     - 0
+     - 
+     - :doc:`closure_9`
+   * - top-eco-9
+     - vds_top
+     - ECO round on top-route-13, second attempt after DPL-0033 on the first (53 minutes with the whole top routed again, 0 violations); sign-off signoff-vds_top: SIGNOFF FAIL on clocks alone (port skew 66.9 ps at SS, limit 62.5), 28 checks pass, 44 minutes at -j 8
+     - +41.0
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 
+     - :doc:`closure_9`
+   * - signoff-run-1
+     - both
+     - ``make signoff`` on commit b69ba68 over the tile of tile-eco-8, the top's ECO step run again by hand after its first attempt stopped: SIGNOFF PASS at vds_tile; FAIL at vds_tile_a1 (routing), vds_top (clocks) and vds_top_a1 (clocks, as on A0; the run was stopped with mutants and drc still running); own checks as in runs/closure_9.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_9`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

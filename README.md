@@ -1,4 +1,4 @@
-# Livenza-VDS: Release 1.1
+# Livenza-VDS: repairs after Release 1.1
 
 Livenza-VDS is the octree voxel downsampler of a lidar mapping SoC. Points
 arrive on a 128-bit AXI4-Stream, are quantized to a grid of 2,048 voxels
@@ -10,9 +10,11 @@ one trailer per batch on a second 128-bit AXI4-Stream. The block is
 implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as `vds_top` with eight
 instances of `vds_tile`, in two revisions: A0 and the metal-only A1.
 
-![routed top](runs/vds_top_small.png)
+![routed top](runs/vds_top_eco9.png)
 
-The routed top of run top-eco-7: eight tiles in two rows about the spine,
+The routed top of the mended design (run top-eco-9), which does not yet pass
+sign-off. Release 1.1's top of run top-eco-7 (`runs/vds_top_small.png`):
+eight tiles in two rows about the spine,
 the APB fence in the north-west corner, the quantizer in the west strip and
 the merge at the east end (full size: `runs/vds_top_eco.png`; the routed
 tile of run tile-eco-6: `runs/vds_tile_route.png`). The gated top of run
@@ -21,9 +23,85 @@ core-gate-2c-eco2, with the core gate at the clk port on the west edge:
 
 ## Status
 
-Release 1.1 is the signed-off hand-off: both levels of both revisions give
-SIGNOFF PASS with `signoff run --release`, the sign-off command of this
-project. It is Release 1.0 (commit fd6795c) with a clock gate at the root of
+The RTL of this commit mends two faults that Release 1.1 has, and the
+constraints, flow and own checks restore four points where that release was
+weaker than its documents claimed (runs/closure_9.rst):
+
+- An APB read set up in the first `pclk` cycle after `presetn` rose returned
+  0 and lost `apb_pslverr`, since the wait state that such an access takes
+  reloaded the response. The response is now held through the wait state.
+- A tile's pool and saturation drops of one batch stopped at 65,535 in the
+  trailer, DROP_POOL and DROP_SAT. The counts are now 32 bits from the tile
+  to the registers, and the tile's walk-end beat (`vx_data`) is 64 bits.
+- The memories are timed at the design review's slow-corner figures (315 ps
+  read, 72 ps setup) instead of a 240 ps read with the typical setup.
+- `make signoff` runs every own check on revision A1 too.
+- The waiver of the core reset synchronizer from the port-skew limit is gone:
+  `s_axis_tready` comes from its port flop alone.
+- `make handoff` writes constraints that stand alone, with the port delays as
+  figures of the signed-off database.
+
+The mended design was laid out and judged by `make signoff` on commit
+b69ba68 (run signoff-run-1, routed tile `runs/vds_tile_eco8.png`), on a
+build whose tile stages had been made by `make tile-views` at commit a45bdf8
+from an empty `build/` (run tile-route-7 with its ECO round tile-eco-8). The
+tile's RTL, constraints and flow scripts are equal at the two commits. Its
+stamps were rewritten by hand for the new summing of the design lists
+(commit 4d867e5), which `make signoff` then took as built. The top's ECO
+round stopped once, and its second attempt and the rest of the run ran with
+three later changes applied to that checkout: the ECO round's second
+legalization (commit 338f7ef), the top's checks in three chains and the
+typical corner of `make clock-tree-top`. The commits after those change only
+records, documents and this README:
+
+| level | revision | verdict | run | commit |
+|---|---|---|---|---|
+| `vds_tile` | A0 | **SIGNOFF PASS**, 28 checks, 24 minutes at -j 4 | signoff-vds_tile in signoff-run-1, on tile-eco-8 | b69ba68 |
+| `vds_tile_a1` | A1 | **SIGNOFF FAIL**: routing, one corner-spacing marker on M4 beside a net of the singleton filter's patch; 28 other checks pass | signoff-vds_tile_a1 in signoff-run-1 | b69ba68 |
+| `vds_top` | A0 | **SIGNOFF FAIL**: clocks, port skew 66.9 ps at SS (limit 62.5) on two west stream registers; 28 other checks pass, setup +41.0 ps, hold +4.2 ps | signoff-vds_top in signoff-run-1, on top-eco-9 | b69ba68 |
+| `vds_top_a1` | A1 | **not finished**: clocks fails as on A0 (port skew 66.9 ps at SS); the 25 other checks that ended pass (among them slack, routing, lvs, frozen, bench and gatesim); stopped for the landing with mutants and drc still running | signoff-vds_top_a1 in signoff-run-1 | b69ba68 |
+
+These sign-off runs renew their figures in `runs/signoff.csv` (`signoff run
+--record`), except the A1 top's, whose rows are still Release 1.1's. None of
+them has yet been repeated with `--release`. Figures of
+the mended design, from run signoff-run-1 unless named (slack, power and IR
+drop rest on the typical-only SRAM view and are estimates):
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| tile setup WNS, SS, extracted | 0 | +0.6 ps (+0.558 ps), with the memories at 315 ps read and 72 ps setup | tile-eco-8, sign-off slack (signoff-vds_tile) | b69ba68 |
+| tile hold WNS | 0 | +5.1 ps | tile-eco-8, sign-off slack | b69ba68 |
+| tile memory paths, SS | the review's 315 ps read and 72 ps setup | read 315.0 ps, worst setup slack +16.6 ps; setup check 72.3 ps, worst +0.6 ps | `make memory-paths-tile` on tile-eco-8 | b69ba68 |
+| tile outline | at most 18,600 um2 | 18,469 um2 | tile-route-7 | a45bdf8 |
+| tile cells, synthesis | ceiling 52,000 | 42,269 (with buffers and ties, as sign-off counts them) | signoff-vds_tile | b69ba68 |
+| SLVT share, tile | at most 32% | 0.5% (238 of 43,568 cells) | `make slvt-share-tile` | b69ba68 |
+| scan shift, tile | every chain | 4 of 4 chains, 5,394 of 5,394 flops, A0 and A1 | `make scan-sim-tile`, `scan-sim-tile-a1` | b69ba68 |
+| idle standard-cell power, tile | at most 15% | 2.97% (2.56 of 86.02 mW for eight tiles), A1 2.98% | `make idle-power-tile`, `idle-power-tile-a1` | b69ba68 |
+| four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, A0 and A1 RTL | `make reset-4state`, `reset-4state-a1` | b69ba68 |
+| revision A1, tile | at most 30 spare gates a change, metal only | 8 spare gates, no cell added, removed, moved or resized; XOR 9 layers differ, all metal or via | `make tile-a1 checks-a1` steps | b69ba68 |
+| top setup WNS, SS, extracted | 0 | +41.0 ps | top-eco-9, sign-off slack | b69ba68 |
+| top hold WNS | 0 | +4.2 ps at FF, +5.1 ps at TT, +6.1 ps at SS | top-eco-9, sign-off slack | b69ba68 |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | **port skew 66.9 ps at SS, fails** (`u_quant/spare_data[100]` 66.9 ps after the mean); clock slew 50.0 ps; 15 of 16 items pass | top-eco-9, sign-off clocks | b69ba68 |
+| static IR drop per rail | top 2.0% | VDD 1.35%, VSS 1.58% at the feed points, on 308.9 mW | sign-off ir | b69ba68 |
+| top function checks | mutants 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20; bench 16 of 16 | sign-off mutants, bench | b69ba68 |
+| top outline | at most 192,500 um2 | 190,920 um2 (534.9 x 356.9 um) | top-route-13 | b69ba68 |
+| top detailed route | no violation | 0 after the route and after the ECO round's route | top-route-13, top-eco-9 | b69ba68 |
+| SLVT share, top | at most 32% | 0.9% (371 of 42,359 cells) | `make slvt-share-top` | b69ba68 |
+| top spare cells | 1% of cell area, spread | 1.16% (67.7 of 5,821.6 um2), farthest free spot 37.3 um from a spare gate | `make spare-check-top` | b69ba68 |
+| scan shift, top | every chain | 17 of 17 chains, A0 and A1 | `make scan-sim-top`, `scan-sim-top-a1` | b69ba68 |
+| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass for A0 and for A1: slow func setup +4.2 ps, hold +6.1 ps; fast func hold +4.2 ps; fast shift hold +13.4 ps; slow shift hold +38.6 ps | `make flat-timing`, `flat-timing-a1` | b69ba68 |
+| utilization and channels | tile at most 72%, top at most 60% | tile 57.9%, top 12.2%; channels 3.8 um; outlines within 2% of their ratios | `make floorplan-check` | b69ba68 |
+| top supply pins | on M9 | **fails the floorplan check**: VDD also has 50 pin shapes on M7 and one on M8 at the north die edge | `make floorplan-check` | b69ba68 |
+| idle standard-cell power, top | at most 15% of full load | the top's own cells 3.92% (0.354 of 9.030 mW), tiles 2.97%, whole block 3.06% (2.91 of 95.11 mW), TT; A1: the top's own cells 3.97%, tiles 2.98%, whole block 3.07% | `make idle-power-top` (run again after the kernel stopped two builds for lack of memory) | b69ba68 |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: pass in 17 minutes | ci-clone-7 | b69ba68 |
+
+Release 1.1 (below) is the last hand-off of the RTL before these repairs.
+Its figures are those of that RTL and layout.
+
+### Release 1.1
+
+Release 1.1 gave SIGNOFF PASS at both levels of both revisions with
+`signoff run --release`, the sign-off command of this project. It is Release 1.0 (commit fd6795c) with a clock gate at the root of
 the core (attempt core-gate-2, runs/closure_7.rst), which stops `core_clk`
 for the whole core, the tiles included, while the block is idle. The top's
 RTL (`vds_top`, `vds_quant`, `vds_cfg_cdc`), its layout (run
@@ -116,46 +194,56 @@ rewrote.
 | CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME: passes in 66 minutes, with the function checks at -j 6 beside a release run; the landing CI of the last round passed in 34.3 minutes (2,058 s) | `.ci/run` (ci-clone-1) | 1a431f6 |
 | `make signoff` wall time | about six hours | measured in part from an empty `build/`: the tile to its views in 1 h 54 min, then the top through its ECO round in 2 h 22 min beside the tile's sign-off (SIGNOFF PASS on the rebuilt tile) and checks, 4 h 52 min to the start of the top's sign-off on a machine shared with other work; the run was stopped during the top's sign-off. With the A1 top's sign-off now beside the A0 top's, the longest path is about 6 to 6.5 hours | `make signoff` in a clone with an empty `build/` (clean-1), runs/closure_6.rst | fd6795c |
 
-Closed for A0:
+Closed in this round (runs/closure_9.rst):
 
-- Release 1.1: SIGNOFF PASS with `--release` at `vds_tile` (tile-release-3)
-  and `vds_top` (top-release-5, the gated top of core-gate-2c-eco2).
-- Top idle power of the top's own cells: 3.71% of full load with the core
-  clock gate (32.51% on Release 1.0), the tiles 3.16%, the whole block 3.21%.
-- Own checks at both levels on Release 1.0: scan shift, four-state reset,
-  SLVT share, spares, clock tree, utilization and channels, feed points,
-  flat timing; on the gated top: SLVT share, spares, clock tree, scan shift,
-  floorplan, feed points, idle power and flat timing (4 of 4 runs). The
-  idle-power check's test now also covers a load run whose clock never
-  toggles (7 of 7 cases, idle-power-test-9).
-- CI: `.ci/run` from a fresh clone with an empty HOME passes in about 20
-  minutes, and a failed run now ends with the failed checks' items.
+- The APB response after an APB reset: held through the wait state; the
+  bench's new test `apb_release` fails on Release 1.1's RTL and passes.
+- Drop counts above 65,535: 32 bits from tile to registers; the new test
+  `drop_counts` (70,000 points in one voxel, then 66,600 pool drops in one
+  tile) fails on Release 1.1's RTL and passes.
+- Memories timed at 315 ps read and 72 ps setup at every corner; the tile
+  meets them (signoff-vds_tile, `make memory-paths-tile`).
+- `make signoff` runs the four-state reset, scan shift, idle power and flat
+  timing on A1 too; on the A1 RTL and tile the first three passed in
+  signoff-run-1.
+- The port-skew waiver is gone from both top configurations.
+- `make handoff` writes SDC files that stand alone, each checked against the
+  flow's SDC on the database of its sign-off run: the tile's six and the
+  top's six pass within 0.005 ps on the layouts of signoff-run-1.
+- CI: `.ci/run` from a fresh clone passes in 17 minutes (ci-clone-7).
 
-Closed for A1:
-
-- Insertion gating (0 spare gates, one pin moved) and the singleton filter
-  (8 spare gates); XOR metal and via only at both levels.
-- Idle power with the core gate: the top's own cells 3.75%, the tiles 3.14%,
-  the whole block 3.20% (idle-power-top-a1-1).
-- Release 1.1: SIGNOFF PASS with `--release` at `vds_tile_a1`
-  (tile-a1-release-3) and `vds_top_a1` (top-a1-release-4).
-- The A1 bench catches the quantizer mutant that only the A0 bench caught
-  (mutant 7, `vds_quant.v:232`), since its config run sends each point of
-  its grid batches twice.
+Closed in Release 1.1 and not touched by the repairs: the top's idle power
+with the core clock gate, the A1 changes' spare counts and metal-only XOR,
+the A1 bench's quantizer mutant and the idle-power check's test
+(runs/closure_7.rst, runs/closure_8.rst).
 
 Open (in `signoff/pending` where a check judges it; the list is empty):
 
-- `make signoff` wall time from an empty `build/`: measured in part (run
-  clean-1, 4 h 52 min to the start of the top's sign-off on a shared
-  machine), not to the end. From parts, the whole run is estimated near
-  5 h 30 min on an idle machine, most of it in the two detailed routes and
-  the two ECO rounds (runs/closure_8.rst).
+- `vds_top` fails the sign-off clocks check: two west stream registers
+  (`u_quant/spare_data[98]` and `[100]`) stand 66.9 ps after the mean
+  clock arrival at SS, against a limit of 62.5 ps. A round that moves the
+  latest port registers' clock pins to an earlier point of their branch is
+  the intended fix (runs/closure_9.rst).
+- `vds_tile_a1` fails the sign-off routing check on one corner-spacing
+  marker on M4 between `record_data[56]`, a net of the singleton filter's
+  patch, and a scan-enable net. The metal ECO's router does not check that
+  rule.
+- The top's floorplan check fails: VDD has pin shapes on M7 and M8 at the
+  north die edge besides its M9 pins, since the taller top puts the ends of
+  VDD's M7 straps on the die edge.
+- No sign-off run of the mended design has been repeated with `--release`.
+- `make signoff` wall time from an empty `build/` in one run: measured in
+  two parts on one build in this round, `make tile-views` from an empty
+  `build/` in 1 h 36 min and `make signoff` on it 3 h 09 min to the end of
+  the top's sign-off (16:28 to 19:37), on a machine shared with other runs.
+  That span holds the top's first ECO attempt and 11 minutes before its
+  second, which was started by hand (runs/closure_9.rst).
 - The landing CI of commit de72fbf failed the tile's mutants check, and the
   same commit passed here in every run; the cause is not known
   (runs/closure_8.rst).
-- The rebuilt tile of run clean-1 is not a byte copy of the release's tile:
-  its placement and tree are, its detailed route is not (runs/closure_6.rst).
-  The cause is not traced, and that build no longer exists.
+- A tile rebuilt from an empty `build/` (run clean-1 of Release 1.0) was not
+  a byte copy of the release's tile after detailed routing. The cause was not
+  traced, and that build no longer exists (runs/closure_6.rst).
 - Scan links from the free clock into gated registers still take hold
   buffers (up to 50 on one link); a lockup latch would remove them
   (runs/closure_7.rst).
