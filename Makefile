@@ -89,6 +89,7 @@ vds_signoff_run = $(call vds_step,signoff-$(1),$(2),,signoff run signoff/$(1).to
 # the top's stage that writes the database its configuration names
 VDS_SIGNOFF_STAGE_base := top-final
 VDS_SIGNOFF_STAGE_eco := top-eco
+VDS_SIGNOFF_STAGE_eco2 := top-eco2
 VDS_SIGNOFF_TOP_STAGE = $(or $(VDS_SIGNOFF_STAGE_$(VDS_VARIANT_vds_top)),$(error no top stage writes variant '$(VDS_VARIANT_vds_top)' of signoff/vds_top.toml))
 
 VDS_SIGNOFF_TILE_CHECKS := scan-sim-tile slvt-share-tile clock-tree-tile memory-paths-tile spare-check-tile idle-power-tile

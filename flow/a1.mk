@@ -23,7 +23,7 @@ VDS_TILE_A1_VIEWS_IN = $(VDS_TILE)/stamps/a1.sha256 $(VDS_SCRIPTS)/tile_views.tc
 
 # The A1 top is the A0 top's routed database, unchanged, whose GDS is merged
 # again with the A1 tile's. Its start is the signed A0 top, the variant that
-# signoff/vds_top.toml names (base or eco).
+# signoff/vds_top.toml names (base, eco or eco2).
 VDS_TOP_A1_SOURCE ?= $(VDS_FINAL_TOP)
 VDS_TOP_A1 := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/a1
 vds_top_a1 = $(call vds_orfs,vds_top) FLOW_VARIANT=a1 VDS_TILE_VIEWS=$(VDS_TILE_A1_VIEWS) VDS_TILE_INSERTION=view
@@ -35,6 +35,9 @@ VDS_TOP_A1_START_BUILT = $(VDS_TOP)/stamps/final.done
 else ifeq ($(VDS_TOP_A1_SOURCE),$(VDS_TOP_ECO))
 VDS_TOP_A1_START_IN = $(VDS_TOP)/stamps/eco.sha256
 VDS_TOP_A1_START_BUILT = $(VDS_TOP)/stamps/eco.done
+else ifeq ($(VDS_TOP_A1_SOURCE),$(VDS_TOP_ECO2))
+VDS_TOP_A1_START_IN = $(VDS_TOP)/stamps/eco2.sha256
+VDS_TOP_A1_START_BUILT = $(VDS_TOP)/stamps/eco2.done
 else
 VDS_TOP_A1_START_IN = $(addprefix $(VDS_TOP_A1_SOURCE)/,$(VDS_TOP_A1_FILES))
 VDS_TOP_A1_START_BUILT =

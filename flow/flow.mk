@@ -108,9 +108,11 @@ VDS_TOP_ROUTE_IN = $(VDS_TOP)/stamps/grt.sha256
 VDS_TOP_FINAL_IN = $(VDS_TOP)/stamps/route.sha256 $(VDS_SCRIPTS)/top_layer_rc.tcl $(VDS_SCRIPTS)/top_report.tcl
 VDS_TOP_ECO_IN = $(VDS_TOP)/stamps/final.sha256 \
   $(addprefix $(VDS_SCRIPTS)/,top_eco.tcl port_skew.tcl slew_upsize.tcl top_corridor.tcl top_fences.tcl top_shift_pins.tcl top_layer_rc.tcl top_report.tcl layout_image.tcl)
+VDS_TOP_ECO2_IN = $(VDS_TOP)/stamps/eco.sha256 \
+  $(addprefix $(VDS_SCRIPTS)/,top_eco_hold.tcl top_fences.tcl top_shift_pins.tcl top_layer_rc.tcl top_report.tcl layout_image.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-grt tile-route tile-final tile-eco tile-views \
-  top-synth top-place top-cts top-grt top-route top-final top-eco floorplan-check spare-check spare-check-placed spare-eco-test early early-tile early-top \
+  top-synth top-place top-cts top-grt top-route top-final top-eco top-eco2 floorplan-check spare-check spare-check-placed spare-eco-test early early-tile early-top \
   vds-flow-force
 
 tile-synth: $(VDS_TILE)/stamps/synth.done
@@ -130,6 +132,7 @@ top-grt: $(VDS_TOP)/stamps/grt.done
 top-route: $(VDS_TOP)/stamps/route.done
 top-final: $(VDS_TOP)/stamps/final.done
 top-eco: $(VDS_TOP)/stamps/eco.done
+top-eco2: $(VDS_TOP)/stamps/eco2.done
 
 vds-flow-force:
 
@@ -167,6 +170,8 @@ $(VDS_TOP)/stamps/final.sha256: vds-flow-force $(VDS_TOP)/stamps/route.sha256
 	$(call vds_sums,$(VDS_TOP_FINAL_IN),GDS_ALLOW_EMPTY $(VDS_TOP_GDS_EMPTY))
 $(VDS_TOP)/stamps/eco.sha256: vds-flow-force $(VDS_TOP)/stamps/final.sha256
 	$(call vds_sums,$(VDS_TOP_ECO_IN),threads $(VDS_ROUTE_THREADS) $(VDS_TOP_ECO_SETTINGS))
+$(VDS_TOP)/stamps/eco2.sha256: vds-flow-force $(VDS_TOP)/stamps/eco.sha256
+	$(call vds_sums,$(VDS_TOP_ECO2_IN),threads $(VDS_ROUTE_THREADS) $(VDS_TOP_ECO2_SETTINGS))
 
 # tile
 $(VDS_TILE)/stamps/synth.done: $(VDS_TILE)/stamps/synth.sha256
@@ -339,6 +344,38 @@ $(VDS_TOP)/stamps/eco.done: $(VDS_TOP)/stamps/eco.sha256 | $(VDS_TOP)/stamps/fin
 	$(vds_top_eco) run RUN_SCRIPT=$(VDS_SCRIPTS)/top_report.tcl RUN_LOG_NAME_STEM=eco_report \
 	  VDS_REPORT_DB=6_final.odb VDS_REPORT_SDC=6_final.sdc VDS_REPORT_PARASITICS=extracted > $(VDS_TOP)/eco_report.txt
 	QT_QPA_PLATFORM=offscreen VDS_IMAGE_DB=$(VDS_TOP_ECO)/6_final.odb VDS_IMAGE=$(VDS_TOP)/vds_top_eco.png \
+	  VDS_IMAGE_RESOLUTION=0.2 openroad -no_init -threads $(VDS_THREADS) -exit $(VDS_SCRIPTS)/layout_image.tcl
+	touch $@
+
+# A second ECO round (top_eco_hold.tcl) on the first one's routed database
+# and extracted parasitics: hold repair, with every net timed on its wires,
+# and larger drivers for clock leaves over VDS_ECO_CLOCK_SLEW at the slow
+# corner. Only the changed nets are routed again. The first round times the
+# clock leaves that it splits on placement estimates, and on run top-eco-10
+# four u_steer endpoints of such a leaf missed hold by up to 10.9 ps at FF in
+# sign-off. The hold margin is 5 ps: the other nets keep their wires, and the
+# flow's extraction read those endpoints 2.5 ps worse than sign-off's. This
+# round's database is the one that the top's sign-off and the A1 top take.
+# On the first round's extraction of run top-eco-11, one leaf over 60 ps at
+# the slow corner had a driver smaller than BUFx16f (u_quant's point_data
+# leaf, 66.7 ps behind a BUFx8); the offset leaf (62.1 ps, whose register
+# read 59.2 ps at TT in sign-off against 60) is a BUFx16f already.
+VDS_ECO2_CLOCK_SLEW := 60
+VDS_TOP_ECO2 := $(VDS_FLOW_BUILD)/vds_top/results/asap7/vds_top/eco2
+VDS_TOP_ECO2_SETTINGS := VDS_ECO_HOLD_MARGIN=5 VDS_ECO_PAD=3 VDS_ECO_CLOCK_SLEW=$(VDS_ECO2_CLOCK_SLEW) VDS_ECO_CLOCK_UPSIZE_CELL=BUFx16f_ASAP7_75t_L \
+  VDS_LEGAL_REACH='100 100' VDS_ECO_ROUTE_ATTEMPTS=4
+vds_top_eco2 = $(vds_top_orfs) FLOW_VARIANT=eco2
+
+$(VDS_TOP)/stamps/eco2.done: $(VDS_TOP)/stamps/eco2.sha256 | $(VDS_TOP)/stamps/eco.done
+	rm -rf $(VDS_TOP_ECO2)
+	$(vds_top_eco2) NUM_CORES=$(VDS_ROUTE_THREADS) run RUN_SCRIPT=$(VDS_SCRIPTS)/top_eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  VDS_ECO_SOURCE=$(VDS_TOP_ECO) $(VDS_TOP_ECO2_SETTINGS)
+	$(vds_top_eco2) do-6_report
+	cp $(VDS_TOP_ECO2)/6_1_fill.sdc $(VDS_TOP_ECO2)/6_final.sdc
+	$(vds_top_eco2) GDS_ALLOW_EMPTY='$(VDS_TOP_GDS_EMPTY)' do-gds
+	$(vds_top_eco2) run RUN_SCRIPT=$(VDS_SCRIPTS)/top_report.tcl RUN_LOG_NAME_STEM=eco_report \
+	  VDS_REPORT_DB=6_final.odb VDS_REPORT_SDC=6_final.sdc VDS_REPORT_PARASITICS=extracted > $(VDS_TOP)/eco2_report.txt
+	QT_QPA_PLATFORM=offscreen VDS_IMAGE_DB=$(VDS_TOP_ECO2)/6_final.odb VDS_IMAGE=$(VDS_TOP)/vds_top_eco2.png \
 	  VDS_IMAGE_RESOLUTION=0.2 openroad -no_init -threads $(VDS_THREADS) -exit $(VDS_SCRIPTS)/layout_image.tcl
 	touch $@
 

@@ -2,12 +2,15 @@ include = ["signoff/vds_top.limits.toml", "signoff/vds_top.feed.toml"]
 design = "design.json"
 patience = 4
 
-# The signed database is the ECO round (variant eco, make top-eco) on the
-# routed top (variant base, make top-final): hold buffers and repeaters on
-# the extracted parasitics, and the whole top routed again (runs/closure_4.rst).
-# The base top alone is judged with -D variant=base.
+# The signed database is the second ECO round (variant eco2, make top-eco2)
+# on the first (variant eco, make top-eco), which follows the routed top
+# (variant base, make top-final). The first round puts hold buffers and
+# repeaters on the extracted parasitics and routes the whole top again
+# (runs/closure_4.rst); the second repairs hold on the first one's extracted
+# parasitics and routes only the nets that it changes (runs/closure_11.rst).
+# An earlier stage is judged with -D variant=eco or -D variant=base.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/vds_top/results/1_synth.v"

@@ -2,7 +2,7 @@ include = ["signoff/vds_top.limits.toml", "signoff/vds_top.feed.toml"]
 design = "design_a1.json"
 patience = 4
 
-# The A1 top is the signed A0 top (variant eco), unchanged but for its GDS,
+# The A1 top is the signed A0 top (variant eco2), unchanged but for its GDS,
 # which make top-a1 merges again with the A1 tile's (variant a1). Its
 # database is a byte copy of the A0 top's, and frozen refuses to compare a
 # database with that same database ("frozen.start is the final layout
@@ -10,7 +10,7 @@ patience = 4
 # stage writes it in DEF, which frozen reads and compares item by item.
 [vars]
 variant = "a1"
-start = "build/flow/vds_top/results/asap7/vds_top/eco/6_final.def"
+start = "build/flow/vds_top/results/asap7/vds_top/eco2/6_final.def"
 
 [files]
 synth = "build/flow/vds_top/results/1_synth.v"
