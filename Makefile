@@ -105,7 +105,13 @@ VDS_SIGNOFF_TOP_CHECKS := feed-points-check scan-sim-top slvt-share-top clock-tr
 # sign-off when it ends, in two chains: the four flat timing runs, and idle
 # power then scan shift. The A1 top's idle power also waits for the A0 top's,
 # since two top builds of about 10 GB beside two sign-off runs and the flat
-# timing sessions ran out of memory.
+# timing sessions ran out of memory. The A0 top's idle power and the A1 top's
+# XOR and sign-off wait for the A0 top's sign-off: started beside it, the A1
+# tile's sign-off, the flat timing runs and the idle-power build, the kernel
+# stopped the A0 top's sign-off for lack of memory (run signoff-run-2). The
+# top's steps run by hand in this order (signoff-run-3, with the A1 tile's
+# sign-off done before) showed at most 29 of 47 GB in use when read now and
+# then; the order in one make signoff run is not yet measured.
 comma := ,
 VDS_SIGNOFF_A1_TILE := tile-a1-synth tile-a1 tile-a1-views a1-spare-check a1-spare-check-test a1-xor a1-xor-test
 VDS_SIGNOFF_A1_TILE_CHECKS := scan-sim-tile-a1 idle-power-tile-a1
@@ -151,7 +157,7 @@ signoff-top-checks:
 # beside the other checks, since each chain takes about as long as the rest.
 signoff-top-flat-timing:
 	@$(foreach check,$(VDS_FLAT_RUNS),$(call vds_step,$(check),top-flow,,$(MAKE) -j1 $(check) $(VDS_FINAL_CHECKS)) &&) true
-signoff-top-idle-power:
+signoff-top-idle-power: signoff-top-run
 	@$(call vds_step,idle-power-top,top-flow,,$(MAKE) -j1 idle-power-top $(VDS_FINAL_CHECKS))
 
 signoff-a1-tile:
@@ -169,7 +175,7 @@ signoff-a1-tile-checks: signoff-tile-checks signoff-a1-tile
 signoff-a1-top-flow:
 	@$(call vds_step,top-a1,top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
 	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done) top-a1)
-signoff-a1-top: signoff-a1-top-flow
+signoff-a1-top: signoff-a1-top-flow signoff-top-run
 	@$(call vds_step,a1-xor-top,top-flow$(comma)tile-a1-views,,$(MAKE) -j1 \
 	  $(call vds_built,$(VDS_TILE)/stamps/a1_views.done $(VDS_TOP)/stamps/final.done $(VDS_TOP)/stamps/a1.done) a1-xor-top)
 	@$(call vds_signoff_run,vds_top_a1,top-a1)

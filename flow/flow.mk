@@ -353,9 +353,10 @@ $(VDS_TOP)/stamps/eco.done: $(VDS_TOP)/stamps/eco.sha256 | $(VDS_TOP)/stamps/fin
 # corner. Only the changed nets are routed again. The first round times the
 # clock leaves that it splits on placement estimates, and on run top-eco-10
 # four u_steer endpoints of such a leaf missed hold by up to 10.9 ps at FF in
-# sign-off. The hold margin is 5 ps: the other nets keep their wires, and the
-# flow's extraction read those endpoints 2.5 ps worse than sign-off's. This
-# round's database is the one that the top's sign-off and the A1 top take.
+# sign-off. The hold margin is 5 ps: the other nets keep their extracted
+# wires, on which this round read the worst of those endpoints at -10.93 ps,
+# as sign-off did. This round's database is the one that the top's sign-off
+# and the A1 top take.
 # On the first round's extraction of run top-eco-11, one leaf over 60 ps at
 # the slow corner had a driver smaller than BUFx16f (u_quant's point_data
 # leaf, 66.7 ps behind a BUFx8); the offset leaf (62.1 ps, whose register
