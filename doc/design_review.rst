@@ -92,18 +92,18 @@ First round
        checks by 1.445 at every corner, which gives 315 ps of read and 72 ps
        of setup, and the node step meets them. The hold buffers are in the
        cell estimate. Figures that rest on the typical view are estimates.
-     - ``make memory-paths-tile`` on the routed tile of run tile-eco-8 at the
-       slow corner (run signoff-run-1): read 315.0 ps, worst setup slack
+     - ``make memory-paths-tile`` on the routed tile of run tile-eco-9 at the
+       slow corner (run signoff-run-2): read 315.0 ps, worst setup slack
        +16.6 ps from a memory read (into the write-back table); setup check
        72.3 ps, worst +0.6 ps into a memory input (node bank 0's address);
-       sign-off slack of that tile passes (signoff-run-1)
+       sign-off slack of that tile passes (signoff-run-2)
    * - DR10
      - The top registers' clock latency was charged against the stream port
        budgets.
      - not a fault
      - Budgets count from the mean clock arrival at the port registers. Each
        interface's registers sit on one branch near their edge.
-     - sign-off at the top on run top-eco-7 (release run top-release-3, SIGNOFF PASS): the clocks check passes (port registers within 35.1 ps of their mean arrival at SS, limit 62.5 ps) and the sdc check passes on the budgets counted from that mean; on top-route-10 it was 34.7 ps. On the mended top of run top-eco-9, with no register waived (run signoff-run-1), the clocks check fails: two west stream registers (``u_quant/spare_data``) stand 66.9 ps after the mean at SS
+     - sign-off at the top on run top-eco2-1 (run signoff-run-3, SIGNOFF PASS), with no register waived: the clocks check passes (port registers within 34.3 ps of the clock's mean arrival at SS, 37.6 ps at FF, limit 62.5 ps) and the sdc check passes on the budgets counted from that mean
 
 Second round
 ------------

@@ -189,18 +189,16 @@ ps of input and output delay on the west stream, 550 ps on the east stream,
 the block's insertion delay at its stream port registers. Each stream
 interface's registers stand in one group near their edge on one branch of
 the tree. The table gives the late arrival of ``core_clk`` at those
-registers from the ``clk`` port, with the flow's extracted parasitics, on
-the routed top of run top-eco-9 (``make clock-tree-top`` in run
-signoff-run-1). That top does not yet pass sign-off, whose port-skew limit
-two of its west stream registers miss by 4.4 ps at the slow corner, so the
-figures will change with the top that does.
+registers from the ``clk`` port, with the constraints' derates and the
+flow's extracted parasitics, on the signed-off top of run top-eco2-1
+(``make clock-tree-top`` in run signoff-run-3).
 
 =======  ===================================  ===================================
-corner   west stream registers (223), ps      east stream registers (117), ps
+corner   west stream registers (224), ps      east stream registers (117), ps
 =======  ===================================  ===================================
-SS       854.8 mean, 840.7 to 934.1           869.5 mean, 866.7 to 891.4
-TT       657.7 mean, 643.0 to 717.3           666.7 mean, 664.7 to 680.0
-FF       542.4 mean, 504.1 to 591.4           547.3 mean, 545.8 to 554.9
+SS       832.3 mean, 820.2 to 866.6           860.2 mean, 844.0 to 862.7
+TT       636.1 mean, 619.5 to 661.2           655.8 mean, 641.0 to 658.0
+FF       521.6 mean, 478.8 to 546.0           535.7 mean, 521.0 to 537.8
 =======  ===================================  ===================================
 
 The comments of the hand-off SDC files give the mean arrival of each clock

@@ -513,7 +513,7 @@ register can still stand out from the clock's mean arrival. One that is
 later by more than 40 ps is moved onto a buffer of its own, hung from the
 earliest net of its branch that brings it back inside, and one that is
 earlier by as much gets a delay buffer. This trim runs after the balance and
-again in the ECO round on the extracted parasitics. The placed tile's views time its registers
+again in the first of the two ECO rounds on the routed top, on the extracted parasitics. The placed tile's views time its registers
 on an ideal clock, so its insertion delay is 0 for now. A routed tile's
 views give it in their clock-tree paths.
 

@@ -1032,6 +1032,56 @@ here is an estimate. Overflow is the global router's final figure.
      - 
      - 
      - :doc:`closure_10`
+   * - top-eco2-1
+     - vds_top
+     - second ECO round (variant eco2, ``make top-eco2``) on top-eco-11 at commit ef6c67d: 5 hold buffers and one clock leaf driver upsized on the first round's extraction, the 9 changed nets routed again (601 router markers in the first pass, 0 after six), 40 minutes; sign-off: SIGNOFF PASS, hold +5.4 ps at FF
+     - +30.4
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 5,921
+     - :doc:`closure_11`
+   * - signoff-run-3
+     - both
+     - the steps of ``make signoff`` on top-eco2-1 by hand at commit ef6c67d, after the tile steps of signoff-run-2: signoff-vds_top SIGNOFF PASS (29 checks, 29 min at -j 11), signoff-vds_top_a1 SIGNOFF PASS (30 checks, 30 min at -j 11), the A1 top and its XOR, and every own check of both tops; ``make handoff`` (24 SDC checks pass); 1 h 40 min from the top's sign-off to the last own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_11`
+   * - top-release-6
+     - vds_top
+     - ``signoff run --release`` on top-eco2-1 at commit ef6c67d, beside the A1 top's checks and ``make handoff``: SIGNOFF PASS, 30 checks, the record's 19 figures within their tolerance, 41 minutes at -j 8
+     - +30.4
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 
+     - :doc:`closure_11`
+   * - top-a1-release-5
+     - vds_top_a1
+     - ``signoff run --release`` on the A1 top of top-eco2-1 at commit ef6c67d, beside ``make handoff`` and the CI run ci-clone-9: SIGNOFF PASS, 31 checks (frozen 8 of 8, record 19 figures within their tolerance), 52 minutes at -j 6
+     - +30.4
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 
+     - :doc:`closure_11`
+   * - ci-clone-9
+     - both
+     - ``.ci/run`` from a fresh clone of commit d137079, empty HOME, lock beside, beside the A1 top's release run: pass in 15 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_11`
 
 The project's own check scripts were first run on the placed levels in
 :doc:`checks_trial`. The idle-power check of the tile (runs idle-power-1 and

@@ -10,13 +10,13 @@ one trailer per batch on a second 128-bit AXI4-Stream. The block is
 implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as `vds_top` with eight
 instances of `vds_tile`, in two revisions: A0 and the metal-only A1.
 
-![routed top](runs/vds_top_eco11.png)
+![routed top](runs/vds_top_eco2_1.png)
 
-The routed top of this commit's design (run top-eco-11, written by
-`flow/scripts/layout_image.tcl` and scaled to 1,000 pixels), which does not
-yet pass sign-off: eight tiles in two rows about the spine, the APB fence in
-the north-west corner, the quantizer in the west strip with the clk port and
-the core gate, and the merge at the east end. The routed tile is
+The signed-off top of this commit's design (run top-eco2-1, written by
+`flow/scripts/layout_image.tcl` and scaled to 1,000 pixels): eight tiles in
+two rows about the spine, the APB fence in the north-west corner, the
+quantizer in the west strip with the clk port and the core gate, and the
+merge at the east end. The routed tile is
 `runs/vds_tile_eco8.png` (tile-eco-9 is the same layout). Release 1.1's top
 of run core-gate-2c-eco2: `runs/vds_top_gated_eco.png`.
 
@@ -45,32 +45,38 @@ weaker than its documents claimed (runs/closure_9.rst, runs/closure_10.rst):
 - `make handoff` writes constraints that stand alone, with the port delays as
   figures of the signed-off database.
 
+The top's hold misses at FF that the first ECO round left (top-eco-11) are
+mended by a second ECO round on its routed database and extracted
+parasitics (`make top-eco2`, runs/closure_11.rst).
+
 The design of this commit was laid out from an empty `build/`: the tile by
 `make tile-views` at commit c6c8531, whose tile sources, constraints and
 flow scripts equal this commit's (runs tile-route-8 and tile-eco-9, 1 h 26
 min), then `make signoff` from commit d2ff455 (run signoff-run-2), whose
-top RTL, constraints and flow equal this commit's but for the numbering of
-the ECO round's load-split buffers, which changes nothing in a first round.
-The A1 tile's ECO round was changed twice during the run, and the A1 tile
-was built again by hand with `make signoff-a1-tile` at commit c8c196b. The
-top's ECO round was run again by hand at commit 599e6c2 (top-eco-11) after
-the first one (top-eco-10) left hold misses at four endpoints, with a hold
-margin at split clock leaves that changed nothing in the layout and was
-taken out again in commit a308204. The top's steps after it were run by
-hand with `make signoff-top-run`, `signoff-top-checks`, `top-a1` and
-`a1-xor-top` (runs/closure_10.rst). The commits after a308204 change only
-records, documents and this README:
+top RTL, constraints and flow up to the first ECO round equal this
+commit's but for the numbering of that round's load-split buffers, which
+changes nothing in a first round. The A1 tile was built again by hand with
+`make signoff-a1-tile` at commit c8c196b. The top's first ECO round was run
+again by hand at commit 599e6c2 (top-eco-11) with a hold margin at split
+clock leaves that changed nothing in the layout and was taken out again in
+commit a308204; its stage stamp was then rewritten to this commit's inputs.
+The second ECO round ran with `make top-eco2` at commit ef6c67d (top-eco2-1),
+and the top's sign-off, the A1 top, its sign-off and the own checks on them
+ran by hand as the steps of `make signoff` (run signoff-run-3,
+runs/closure_11.rst). The commits after ef6c67d change the order of
+`make signoff`'s last steps, which these runs did not use, and records,
+documents, comments and this README:
 
 | level | revision | verdict | run | commit |
 |---|---|---|---|---|
 | `vds_tile` | A0 | **SIGNOFF PASS**, 28 checks, 22 minutes at -j 4; also with `--release` (29 checks, 36 minutes at -j 3) | signoff-vds_tile in signoff-run-2 and tile-release-4, on tile-eco-9 | d2ff455 |
 | `vds_tile_a1` | A1 | **SIGNOFF PASS**, 29 checks, 23 minutes at -j 4; also with `--release` (30 checks, tile-a1-release-4) | signoff-vds_tile_a1 on the A1 tile of commit c8c196b | c8c196b |
-| `vds_top` | A0 | **SIGNOFF FAIL** on slack alone: hold -10.9 ps at FF on four endpoints at the split clock leaf of `u_steer`; the 28 other checks pass, among them clocks (port skew 37.4 ps at SS, limit 62.5), drc, lvs, routing, bench 16 of 16 and mutants; 29 minutes at -j 11 | signoff-vds_top on top-eco-11 | 599e6c2 |
-| `vds_top_a1` | A1 | **not run** on this layout: the A1 top was built and its XOR against A0 passes (9 layers, metal and via only), but its sign-off was not started, since it takes the A0 top's hold misses | signoff-vds_top_a1 on the A1 top of top-eco-11 | 599e6c2 |
+| `vds_top` | A0 | **SIGNOFF PASS**, 29 checks, among them slack (hold +5.4 ps at FF), clocks (port skew 34.3 ps at SS, limit 62.5), drc, lvs, routing, bench 16 of 16 and mutants; 29 minutes at -j 11; also with `--release` (30 checks; the record's 19 figures within their tolerance; 41 minutes at -j 8, top-release-6) | signoff-vds_top in signoff-run-3, on top-eco2-1 | ef6c67d |
+| `vds_top_a1` | A1 | **SIGNOFF PASS**, 30 checks, among them frozen (8 of 8 against the A0 top's routed DEF), slack, clocks, drc, lvs and bench 16 of 16 with the A1 filter; 30 minutes at -j 11; also with `--release` (31 checks; the record's 19 figures within their tolerance; 52 minutes at -j 6, top-a1-release-5) | signoff-vds_top_a1 in signoff-run-3, on the A1 top of top-eco2-1 | ef6c67d |
 
 These sign-off runs renew their figures in `runs/signoff.csv` (`signoff run
---record`), except the A1 top's, whose rows are still Release 1.1's. The
-tiles' runs were repeated with `--release`. Figures of the mended design
+--record`), and each was repeated with `--release`, which compares its
+figures with that record. Figures of the mended design
 (slack, power and IR drop rest on the typical-only SRAM view and are
 estimates):
 
@@ -86,20 +92,20 @@ estimates):
 | idle standard-cell power, tile | at most 15% | 2.97% (2.56 of 86.02 mW for eight tiles), A1 2.98% | `make idle-power-tile`, `idle-power-tile-a1` | d2ff455, c8c196b |
 | four-state reset | no unknown control after reset | 557 core and 68 APB cycles, no unknown control value, A0 and A1 RTL | `make reset-4state`, `reset-4state-a1` | d2ff455 |
 | revision A1, tile | at most 30 spare gates a change, metal only | 8 spare gates, no cell added, removed, moved or resized; XOR 9 layers differ, all metal or via; sign-off routing 6 of 6 | `make signoff-a1-tile`, signoff-vds_tile_a1 | c8c196b |
-| top setup WNS, SS, extracted | 0 | +27.5 ps | top-eco-11, sign-off slack | 599e6c2 |
-| top hold WNS | 0 | **-10.9 ps at FF**, four endpoints at `u_steer/bus_data[0]`, `[29]`, `[30]` (the leaf that the ECO round split); +3.2 ps at TT, +9.6 ps at SS | top-eco-11, sign-off slack | 599e6c2 |
-| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 37.4 ps at SS, clock slew 59.2 ps at TT, 16 of 16 items pass | top-eco-11, sign-off clocks | 599e6c2 |
-| static IR drop per rail | top 2.0% | 1.72% (12.0 mV) at the feed points, on 309.0 mW | top-eco-11, sign-off ir | 599e6c2 |
-| top function checks | mutants 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20; bench 16 of 16; lines 100%, branches 99.8% | sign-off mutants, bench, coverage | 599e6c2 |
+| top setup WNS, SS, extracted | 0 | +30.4 ps | top-eco2-1, sign-off slack | ef6c67d |
+| top hold WNS | 0 | +5.4 ps at FF, +12.9 ps at TT, +9.6 ps at SS (top-eco-11: -10.9 ps at FF on four `u_steer` endpoints) | top-eco2-1, sign-off slack | ef6c67d |
+| top clocks | port skew 62.5 ps, clock slew 60 ps at TT | port skew 34.3 ps at SS (37.6 ps at FF), clock slew 59.2 ps at TT, 16 of 16 items pass | top-eco2-1, sign-off clocks | ef6c67d |
+| static IR drop per rail | top 2.0% | 1.72% (12.0 mV) at the feed points, on 309.0 mW | top-eco2-1, sign-off ir | ef6c67d |
+| top function checks | mutants 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20; bench 16 of 16; lines 100%, branches 99.8% | sign-off mutants, bench, coverage (top-eco2-1) | ef6c67d |
 | top outline | at most 192,500 um2 | 190,916 um2 (534.9 x 356.9 um) | top-route-14 | d2ff455 |
-| top detailed route | no violation | 0 after the route and after the ECO round's route; sign-off drc 0 | top-route-14, top-eco-11 | 599e6c2 |
-| SLVT share, top | at most 32% | 0.8% (322 of 42,795 cells) | `make slvt-share-top` | 599e6c2 |
-| top spare cells | 1% of cell area, spread | 1.16% (67.7 of 5,852.6 um2), farthest free spot 37.3 um from a spare gate | `make spare-check-top` | 599e6c2 |
-| scan shift, top | every chain | 17 of 17 chains, 5,944 of 5,944 top flops and every tile's | `make scan-sim-top` | 599e6c2 |
-| flat timing across the hierarchy | setup and hold met | slow func setup +4.2 ps, hold +9.6 ps; slow shift hold +32.3 ps; **fast func hold -10.9 ps** (the top's `u_steer` misses), on top-eco-10, the same layout as top-eco-11; fast shift hold +13.3 ps on top-eco-11 | `make flat-timing` | d2ff455, 66d6adf |
-| idle standard-cell power, top | at most 15% of full load | the top's own cells 4.55% (0.416 of 9.153 mW), tiles 2.97%, whole block 3.12% (2.97 of 95.23 mW), TT | `make idle-power-top` on top-eco-11 | 66d6adf |
-| utilization, channels and supply pins | tile at most 72%, top at most 60%, supply pins on the top metal | tile 57.9%, top 12.2%; channels 3.8 um; VDD and VSS pins on M9 alone | `make floorplan-check` | 599e6c2 |
-| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: pass in 15 minutes | ci-clone-8 | d95d68b |
+| top detailed route | no violation | 0 after the route and after each ECO round's route; sign-off drc 0 | top-route-14, top-eco-11, top-eco2-1 | ef6c67d |
+| SLVT share, top | at most 32% | 0.8% (322 of 42,800 cells) | `make slvt-share-top` on top-eco2-1 | ef6c67d |
+| top spare cells | 1% of cell area, spread | 1.16% (67.7 of 5,853.1 um2), farthest free spot 37.3 um from a spare gate | `make spare-check-top` on top-eco2-1 | ef6c67d |
+| scan shift, top | every chain | 17 of 17 chains, 5,944 of 5,944 top flops and every tile's, A0 and A1 | `make scan-sim-top`, `scan-sim-top-a1` on top-eco2-1 | ef6c67d |
+| flat timing across the hierarchy | setup and hold met | 4 of 4 runs pass, A0 and A1 alike: slow func setup +4.2 ps, hold +9.6 ps; slow shift hold +32.1 ps; fast func hold +5.1 ps; fast shift hold +13.2 ps | `make flat-timing`, `flat-timing-a1` on top-eco2-1 | ef6c67d |
+| idle standard-cell power, top | at most 15% of full load | the top's own cells 4.55% (0.416 of 9.158 mW), tiles 2.97%, whole block 3.12% (2.975 of 95.236 mW), TT; A1: the top's own cells 4.60% (0.416 of 9.048 mW), tiles 2.98%, whole block 3.13% (2.975 of 94.979 mW) | `make idle-power-top`, `idle-power-top-a1` on top-eco2-1 | ef6c67d |
+| utilization, channels and supply pins | tile at most 72%, top at most 60%, supply pins on the top metal | tile 57.9%, top 12.2%; channels 3.8 um; VDD and VSS pins on M9 alone | `make floorplan-check` (signoff-run-3) | ef6c67d |
+| CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME and the lock beside it: pass in 15 minutes, beside the A1 top's release run | ci-clone-9 | d137079 |
 
 Release 1.1 (below) is the last hand-off of the RTL before these repairs.
 Its figures are those of that RTL and layout.
@@ -200,7 +206,8 @@ rewrote.
 | CI | about 20 minutes | `.ci/run` from a fresh clone with an empty HOME: passes in 66 minutes, with the function checks at -j 6 beside a release run; the landing CI of the last round passed in 34.3 minutes (2,058 s) | `.ci/run` (ci-clone-1) | 1a431f6 |
 | `make signoff` wall time | about six hours | measured in part from an empty `build/`: the tile to its views in 1 h 54 min, then the top through its ECO round in 2 h 22 min beside the tile's sign-off (SIGNOFF PASS on the rebuilt tile) and checks, 4 h 52 min to the start of the top's sign-off on a machine shared with other work; the run was stopped during the top's sign-off. With the A1 top's sign-off now beside the A0 top's, the longest path is about 6 to 6.5 hours | `make signoff` in a clone with an empty `build/` (clean-1), runs/closure_6.rst | fd6795c |
 
-Closed in these rounds (runs/closure_9.rst, runs/closure_10.rst):
+Closed in these rounds (runs/closure_9.rst, runs/closure_10.rst,
+runs/closure_11.rst):
 
 - The APB response after an APB reset: held through the wait state; the
   bench's new test `apb_release` fails on Release 1.1's RTL and passes.
@@ -219,9 +226,19 @@ Closed in these rounds (runs/closure_9.rst, runs/closure_10.rst):
   adjusted wires of untouched nets; the A1 tile passes sign-off, also with
   `--release`.
 - The port-skew waiver is gone from both top configurations, and the top
-  meets the limit with no register waived (37.4 ps at SS on top-eco-11).
+  meets the limit with no register waived (34.3 ps at SS on top-eco2-1).
+- Hold at the top: the first ECO round timed the clock leaves that it split
+  on placement estimates and left four `u_steer` endpoints 10.9 ps short at
+  FF. A second round on its routed database and extracted parasitics added
+  five hold buffers and routed only the changed nets again; both tops pass
+  sign-off (hold +5.4 ps at FF).
+- The insertion delay at the stream port registers in the integration
+  notes comes from the signed-off top (top-eco2-1).
+- `make handoff` on these layouts: 64 views for A0 and 66 for A1, with the
+  stand-alone SDC files of both levels, modes and corners, each of the 24
+  checked against the flow's SDC on its database (largest change 0.006 ps).
 - The top's supply pins are on M9 alone (`make floorplan-check`).
-- CI: `.ci/run` from a fresh clone passes in 15 minutes (ci-clone-8).
+- CI: `.ci/run` from a fresh clone passes in 15 minutes (ci-clone-9).
 
 Closed in Release 1.1 and not touched by the repairs: the top's idle power
 with the core clock gate, the A1 changes' spare counts and metal-only XOR,
@@ -230,26 +247,21 @@ the A1 bench's quantizer mutant and the idle-power check's test
 
 Open (in `signoff/pending` where a check judges it; the list is empty):
 
-- `vds_top` fails sign-off on hold at FF by 10.9 ps at four endpoints of
-  `u_steer`, whose clock leaf the ECO round split for slew and timed on
-  placement estimates. A hold round on the routed ECO database with its own
-  extracted parasitics is the fix that remains; a rerun with a larger
-  margin at those registers changed nothing (runs/closure_10.rst). The A1
-  top takes the same layout and was not signed off.
-- The top's clock slew is 59.2 ps at TT against a limit of 60.
-- The A1 top's own checks were not run on this round's top. The insertion delay table of
-  the integration notes still comes from run top-eco-9, which was not signed
-  off.
-- No sign-off run of the mended tops has been repeated with `--release`, and
-  `make handoff` has not been run on this round's layouts.
+- The top's clock slew is 59.2 ps at TT against a limit of 60 (at
+  `u_quant`'s offset leaf, whose driver is a BUFx16f already).
 - `make signoff` wall time from an empty `build/` in one run is not
-  measured. In this round `make tile-views` took 1 h 26 min from an empty
-  `build/`, and `make signoff` on it took 2 h 14 min to the end of the top's
-  ECO round (22:04 to 00:18) beside the tile's sign-off and checks; its last
-  group was stopped (runs/closure_10.rst).
-- `make signoff` starts the top's sign-off beside the A1 tile's sign-off, the
-  flat timing runs, the top's idle-power build and the A1 top's steps, and
-  the kernel stopped the top's sign-off for lack of memory (exit status 137).
+  measured. `make tile-views` took 1 h 26 min from an empty `build/`, `make
+  signoff` on it 2 h 14 min to the end of the top's first ECO round beside
+  the tile's sign-off and checks (runs/closure_10.rst), and the second ECO
+  round 40 minutes; the top's sign-off steps by hand took about 1 h 40 min
+  more (runs/closure_11.rst).
+- In signoff-run-2 `make signoff` started the top's sign-off beside the A1
+  tile's sign-off, the flat timing runs, the top's idle-power build and the
+  A1 top's steps, and the kernel stopped the top's sign-off for lack of
+  memory (exit status 137). The A0 top's idle power and the A1 top's XOR and
+  sign-off now wait for the A0 top's sign-off, the order in which this
+  round's steps ran by hand; that order has not yet run as one `make
+  signoff`.
 - The landing CI of commit de72fbf failed the tile's mutants check, and the
   same commit passed here in every run; the cause is not known
   (runs/closure_8.rst).
@@ -260,6 +272,13 @@ Open (in `signoff/pending` where a check judges it; the list is empty):
   buffers (up to 50 on one link); a lockup latch would remove them
   (runs/closure_7.rst).
 - The A1 short-batch rate (0.4406, against 0.4307 for A0) is not traced.
+- The list of scan inputs that take the smaller hold margin (5 ps, shift
+  paths within a clock leaf) misses the registers whose instance names hold
+  escaped brackets in the hierarchy, such as `gen_column\[0\].u_spine_point`:
+  OpenSTA finds no such pin (STA-0363, 1,001 warnings printed in each of the
+  top's clock-tree, global-route and first ECO stages). Those inputs are
+  repaired at the larger margin, which costs hold buffers but no timing. The
+  fix would change every top stage from the clock tree on, and was left.
 
 ## Using it
 
@@ -275,7 +294,8 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 | `make tile-place`, `make top-place` | the flow of each level through placement |
 | `make tile-final`, `make top-final` | the flow of each level to GDS |
 | `make tile-eco` | one ECO round on the routed tile (far register clock pins to a nearer leaf, slew, setup and hold repair, reroute), written as the flow variant `eco`; the tile's views, its sign-off and revision A1 read the variant that `VDS_TILE_FINAL_VARIANT` names (now `eco`, round tile-eco-6) |
-| `make top-eco` | one ECO round on the routed top (clock leaf splits, hold repair, drivers sized, the loads of wire-bound nets split into groups and repeaters for slew, then the whole top routed again on its global routes), written as the flow variant `eco`, which the top's sign-off, the A1 top, the hand-off and the routed-top checks read |
+| `make top-eco` | the first ECO round on the routed top (clock leaf splits, hold repair, drivers sized, the loads of wire-bound nets split into groups and repeaters for slew, then the whole top routed again on its global routes), written as the flow variant `eco` |
+| `make top-eco2` | the second ECO round, on the first one's routed database and extracted parasitics (larger drivers for clock leaves over 60 ps at SS, hold repair, and only the changed nets routed again), written as the flow variant `eco2`, which the top's sign-off, the A1 top, the hand-off and the routed-top checks read |
 | `make tile-a1`, `make tile-a1-views` | revision A1: the metal-only ECO that `eco/a1/tile_patch.tcl` describes, on the A0 tile that the views take (variant `eco`), written as the flow variant `a1`, and its hand-off views in `views_a1` |
 | `make tile-a1-synth` | synthesis of the A1 RTL (`make a1-rtl`) with the tile's settings, to `build/flow/vds_tile_a1/results/1_synth.v`, the netlist that the A1 sign-off's equivalence check compares with the A1 layout |
 | `make top-a1` | the A0 top with its GDS merged again with the A1 tile's, as the flow variant `a1` |
