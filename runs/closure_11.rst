@@ -17,7 +17,7 @@ the centre of the sinks more than 40 um from the leaf's driver. On
 top-route-14 it split ``clkbuf_2_1__f_u_steer_bus_clk``'s net, and one of
 its far sinks was the input of the clock tree stage's own split buffer
 ``clock_split_46``. The new ``clock_split_53`` (BUFx12) thus stood ahead of
-another BUFx12, and the registers behind both got their clock about 40 ps
+another BUFx12, and the registers behind both got their clock about 37 ps
 later at FF. The round repairs hold after its clock edits, but it timed the
 new leaf net on a placement estimate, and the extracted wire was slower.
 Sign-off's path on top-eco-11, capture clock::
@@ -74,7 +74,7 @@ round does; two cells moved, by at most 0.6 um. The router's first pass
 over the routed top found 601 markers and its passes took them to 512, 510,
 5, 2 and 0. Where the 601 came from was not traced; the first round's own
 route had ended with none. The flow's report on the round's extraction:
-setup +19.2 ps, hold +3.5 ps, no slew or capacitance miss.
+setup +19.2 ps, hold +3.5 ps; sign-off's electrical check passes.
 
 The layout is that of top-eco-11 with five hold buffers and one larger
 clock buffer (``runs/vds_top_eco2_1.png``).
